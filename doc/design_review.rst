@@ -1,0 +1,195 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it, working from the requirements and the plan alone. Each finding below
+came with a failing case. The plan was then fixed. A second review of the
+plan added the cases R2-1 to R2-5. The last column names the testbench case,
+model or run that covers each finding; "open" means that it does not exist
+yet.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 30 26
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - Micro-op j writes line L into the recent-line file at the end of C2
+       while micro-op j+1 compares against the file in C1 without it.
+       Unit-stride streams request every line twice, and a stride-8 stream
+       runs at half rate.
+     - C2 also compares lanes against the two slot lines written in the
+       cycle before.
+     - open
+   * - DR-2
+     - A recent-line entry matched in C1 is overwritten before M1, so the
+       lane takes the new line's ID, or the matched ID is freed and
+       reallocated before the lane's reference is recorded.
+     - Lanes carry an allocation number or miss ID, never an entry index.
+       An evicted ID stays named until every earlier match has passed M1.
+     - open
+   * - DR-3
+     - Slot 0 always takes an even ID, so one-line micro-ops use half the
+       table and one request channel.
+     - The parity of each line is chosen from registered free counts; a
+       pair takes one of each.
+     - open
+   * - DR-4
+     - A younger scatter's insert to a line that an older scatter has
+       pending makes a gather wait for a retire that needs the gather to
+       complete first: deadlock.
+     - Insert and retire counts per way, tickets, scatter micro-ops as
+       lookup barriers, inserts taken only after every older gather has
+       looked up.
+     - open
+   * - DR-5
+     - The retire that a held gather waits for is written between the
+       gather's lookup and its miss-table entry, so the release is missed.
+     - A retire that reaches a ticket also releases lines in F2 and M1.
+     - open
+   * - DR-6
+     - Filter words in SRAM are not cleared by reset, so stale ways hold
+       gathers forever after a core reset, scan or a start from all ones.
+     - A 64-cycle zero sweep of all filter SRAMs after core reset, with the
+       core ports not ready until it ends.
+     - open
+   * - DR-7
+     - Sixteen scatter lines in one set: a fifth insert either stalls
+       (deadlock) or is dropped (a later gather is not held).
+     - Per-set overflow insert and retire counts in flops; a pending
+       overflow holds every lookup to the set.
+     - open
+   * - DR-8
+     - Two lookups in one single-port bank take two cycles, so bank
+       conflicts halve the gather rate.
+     - Set-pending bits in flops: only sets with a pending scatter are read,
+       so gather-only traffic never reads the filter SRAMs.
+     - open
+   * - DR-9
+     - The four 64x256 SRAMs do not fit in one column, and rotated they face
+       their pins away from their logic.
+     - Two columns of two, unrotated (R0 and MY), facing a shared channel in
+       the south half of the west side.
+     - open
+   * - DR-10
+     - Eight 64x28 SRAMs in a row along the north edge face sideways.
+     - The filter banks are split, two per arm, each bank two columns of
+       four facing its logic.
+     - open
+   * - DR-11
+     - The SRAMs concentrate 66 mW, and with no stated feed points the drop
+       can reach 3 to 13% against 3%.
+     - Feed points on a 40 um pitch as 10 um squares on M9; filter split
+       across the arms; M5 to M7 straps down to the SRAM supply pins.
+     - open
+   * - DR-12
+     - Every SRAM input needs 50 ps of hold. The B0 hold uncertainty adds
+       about 2,000 buffers near the 3% limit, in crowded pin channels.
+     - SRAM clocks hung about 50 ps ahead of their drivers; A0 repaired to
+       B0's figures; 4% spread whitespace.
+     - open
+
+Moderate findings
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - ID
+     - Failing case
+     - Outcome
+   * - DR-13
+     - A scatter micro-op whose own insert arrived first would be held on
+       its own count.
+     - Fixed: scatter micro-ops do no lookup.
+   * - DR-14
+     - A scatter lane that joins a gather's recent-line entry sends no
+       write-intent request.
+     - Fixed: scatter lanes never join entries allocated without write
+       intent.
+   * - DR-15
+     - A reset synchronizer of asynchronous-reset flops cannot be on a scan
+       chain.
+     - Fixed: synchronizers of plain scan flops sample the pin, and no flop
+       has an asynchronous reset.
+   * - DR-16
+     - Repeating a lookup after each update to its set never ends under one
+       update every two cycles.
+     - Fixed: the lookup waits for the write, at most two cycles, and
+       decides on the new word.
+   * - DR-17
+     - A fill held on ``fill_valid`` across a core reset is taken for a
+       reallocated ID.
+     - Fixed: the L2 queue resets with the core; fills for IDs that are not
+       outstanding are dropped and counted.
+   * - DR-18
+     - A lite reset followed by an idle gap copies reset values, credits
+       included, into the core while credits are out.
+     - Fixed: the core copies at its own reset exit and on an apply command
+       that waits until the unit is empty.
+   * - DR-19
+     - Separate roots for ``clk`` and ``lite_clk`` differ by 80 to 100 ps of
+       insertion, so every crossing bit needs hold buffers.
+     - Fixed: the ``lite_clk`` root is padded to within 30 ps of ``clk``.
+   * - DR-20
+     - A ceiling of 160,000 cells lets synthesis reach 240,000, beyond what
+       the sign-off machine holds.
+     - Not changed: the ceiling follows the planned size, and LANES = 8 is
+       taken above 110,000 synthesized cells.
+   * - DR-21
+     - The nearest-size rule can take LANES = 8 where 16 would fit.
+     - Not changed: LANES is set to come nearest the planned size, within
+       the accepted range.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 30 26
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - R2-1
+     - A gather directly behind scatter X on line A joins X's recent-line
+       entry (or an older gather's) in C2 and takes that miss ID, so it makes
+       no lookup and completes on X's fill before X retires.
+     - Younger micro-ops wait ahead of C1 until the scatter's last insert is
+       taken, and the recent-line file is then cleared, as evictions.
+     - open
+   * - R2-2
+     - With a set's four ways pending, X1's insert of A goes to the
+       overflow and gather G is held on it. A way frees, younger X2 inserts
+       A into it, and X1's retire then counts on X2's way, so G waits for X2,
+       which waits for G.
+     - While the overflow is pending, every insert that matches no way
+       counts there, even with a way free; a way is freed when it drains; a
+       matching way's ticket takes priority at lookup.
+     - open
+   * - R2-3
+     - A scatter micro-op with a zero element mask has no line to insert,
+       yet as a barrier it waits for a last insert that never comes.
+     - A scatter with a zero mask is no barrier and has no insert or retire.
+     - open
+   * - R2-4
+     - The 32nd unretired scatter to one line wraps the 5-bit insert count
+       to equal the retire count, and a gather to the line is not held.
+     - An insert that would make 32 pending on its way or overflow waits,
+       both channels counted together.
+     - open
+   * - R2-5
+     - Paths between ``clk`` and ``lite_clk`` are repaired against zero skew
+       at the pins; 30 ps of skew from OCV on the top's separate clock paths
+       fails them on hold.
+     - 50 ps more uncertainty on paths between the two clocks, in setup and
+       hold, and 50 ps stated as the largest skew at the pins.
+     - open

@@ -27,11 +27,24 @@
   "more_resets": [{"port": "lite_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "vrp_tb",
-    "files": ["model/vrp_ref.sv", "tb/vrp_tb.sv"],
-    "inc": [],
+    "files": ["model/vrp_ref.sv", "tb/vrp_tb_pkg.sv", "tb/vrp_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=streams",
+      "+test=ordering",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=csr",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/vrp_ref.sv",

@@ -219,10 +219,11 @@ Micro-ops, inserts and retires follow these rules.
 
 1. Micro-ops of both kinds arrive in program order. The inserts of a
    scatter carry its tag, and its last insert has ``sct_ins_last`` set.
-   The core offers inserts in program order over the two channels, and
-   offers a younger scatter's inserts only after the older one's last insert
-   has been taken. Retires come in program order, each after its own insert
-   was taken and after every older micro-op has completed.
+   The core offers inserts in program order over the two channels, never an
+   insert before an older one, and offers a younger scatter's inserts only
+   after the older one's last insert has been taken. Retires come in program
+   order, each after its own insert was taken and after every older micro-op
+   has completed.
 2. A scatter micro-op with at least one active element is a barrier. The
    block takes its inserts only once it has passed the filter lookup stage,
    so every older gather has looked up. Micro-ops younger than it wait ahead
@@ -239,9 +240,11 @@ Micro-ops, inserts and retires follow these rules.
    would exceed this until a retire to the same way or overflow is taken.
 5. A lookup that meets an insert or retire to its filter set that has been
    read but not yet written waits for the write and decides on the new word.
-   This is an alias delay, counted in ``ALIAS_DELAYS``: exactly one cycle
-   when the update's write is one cycle away, two when its read happens in
-   the lookup's own cycle.
+   This is an alias delay, counted in ``ALIAS_DELAYS``. The lookup loses
+   exactly one cycle when the update writes in the cycle in which the lookup
+   would read its bank, and two cycles when the bank gives that cycle's read
+   to the update instead. Lookups and retires take a bank's reads in turn,
+   and inserts go first.
 6. Each retire takes effect as one step of the retire count of the way or
    overflow that holds its line. A retire that reaches a held line's ticket
    releases it wherever it is, in the lookup stages, at allocation or in the
@@ -255,7 +258,7 @@ Case                                           Outcome
 =============================================  ==============================================
 Lookup and insert or retire on one filter set  the update that was read first is written first; the lookup waits (rule 5)
 Insert and retire on one filter set            taken one at a time, each a read and a write of the set
-Two updates to one filter bank in one cycle    channel 0 first; the other waits a cycle
+Two updates to one filter bank in one cycle    an insert before a retire, else channel 0 first; the other waits two cycles
 Index line write and read on one bank pair     the read goes first; the write waits one cycle in the pair's write register
 Two fills for one ID                           the first is used, the second is dropped and counted
 Fill and allocation on one ID                  the fill is dropped and counted (a free ID is not outstanding)
@@ -275,10 +278,12 @@ contention, an index line that arrives with its micro-op already waiting
 leads to the first miss request 10 cycles later: index line in (I1) to miss
 request out (M2), at most 12 cycles.
 
-The filter's banks each do one read-modify-write every two cycles, so the
-four banks sustain two scatter events (inserts or retires) a cycle when
-lines are spread over the banks, and one event every two cycles when every
-line falls in one bank.
+Each filter bank does one insert or retire (a read and a write) every two
+cycles. An insert channel takes at most one insert every three cycles and a
+retire channel one retire every two cycles, because an insert is taken only
+once it has been counted. With lines spread over the banks the block
+therefore sustains two inserts every three cycles and one retire a cycle,
+and with every line in one bank one event every two cycles.
 
 Registers
 ---------
@@ -287,7 +292,9 @@ The registers sit in the ``lite_clk`` domain. Addresses are byte addresses
 of 32-bit words; the two low address bits and ``axi_wstrb`` are ignored for
 the counters and for ``ID`` and ``PARAMS``. An access to an address not in
 the table gets ``SLVERR`` (``2'b10``); a write there changes nothing and a
-read returns zero. Every other access gets ``OKAY``.
+read returns zero. Every other access gets ``OKAY``. For ``CREDITS`` and
+``CONTROL`` the two low address bits are ignored as well, and a write changes
+only the bytes whose ``axi_wstrb`` bit is set.
 
 =======  ================  ====  ============  ==========================================
 Offset   Name              Type  Reset         Function

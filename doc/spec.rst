@@ -90,105 +90,568 @@ enable on ``scan_en``) and the reset synchronizers (``vrp_reset_sync``) stand
 behind wrappers. The kit ships no usable simulation model for the four SRAM
 kinds, so the project has its own, true to the LEF pins (``rtl/models``).
 
+Micro-op queue
+~~~~~~~~~~~~~~
+
+A micro-op is registered at the pins and enters an eight-entry queue in the
+next cycle. The queue is a shift register whose head is entry 0, so the head
+fields come straight from flops. Bits 159:92 of ``uop_data`` are not kept.
+For 64-bit indices the queue clears mask bits 15:8, and every later stage
+uses this active mask. Each micro-op is given its order number (``grp_seq``)
+as it enters the queue: 7 bits, one more for each micro-op, starting at 0
+after a core reset.
+
+``uop_ready`` is a flop. It is set when at most six micro-ops are in the
+queue after an edge and the core ports are open in the next cycle, which
+leaves room for one in the pin register and one more taken in that cycle.
+
 Index buffer
 ~~~~~~~~~~~~
 
-The buffer holds 128 lines in four 64x256 SRAMs. Even lines go to bank
-pair 0 and odd lines to bank pair 1, each line split into a low and a high
-256-bit half, one SRAM each. It is a queue in arrival order. The line that
-micro-ops read is held in a 512-bit head register, so each line is read from
-its SRAMs once. A read has priority over a write in one bank pair, and the
-write then waits one cycle in that pair's write register. When the buffer is
-empty and a micro-op waits, the incoming line is forwarded past the SRAMs.
+The buffer holds 128 lines in four 64x256 SRAMs. Lines are numbered in
+arrival order modulo 256. Line x is kept in bank pair x[0] at address
+x[6:1], its bits 255:0 in the ``_lo`` SRAM and bits 511:256 in the ``_hi``
+SRAM (``u_bank0_lo``, ``u_bank0_hi``, ``u_bank1_lo``, ``u_bank1_hi``).
+
+A line is registered at the pins (I1) and written to its pair in the next
+cycle (I2). The line that micro-ops read is held in a 512-bit head register.
+The next two lines wait in the read data of their own pairs, because an SRAM
+holds its read data until its next read and a write leaves it unchanged. A
+pair is read again as soon as its line has moved into the head register, so
+each line is read from its SRAMs once and the head can take a new line in
+every cycle. When the next line for the head is still in the input register
+(the buffer is empty), it is forwarded from there to the head register in
+I2, and its micro-op reaches X1 in the cycle after.
+
+A read has priority over a write in one pair. The line then waits one cycle
+in that pair's write register, and the next cycle is free for it because a
+pair is never read in two cycles running. A line is read only after its
+write is done.
+
+``idx_ready`` is a flop. It is set when at most 126 lines taken are still
+unread from the SRAMs after an edge and the core ports are open in the next
+cycle, so a new line never overwrites an unread one.
+
+Extract and address generation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+X1 takes the queue's head micro-op together with the head line. With
+``LANES = 16`` a micro-op is one beat. With ``LANES = 8`` it is one beat for
+each half of its active mask that has an element (elements 0 to 7, then 8
+to 15), and one beat for a micro-op whose mask is zero. The last beat of a
+micro-op pops the queue, and releases the head line when the micro-op has
+``release`` set.
+
+Lane j of a beat of half h is element e = 8h + j (e = j with 16 lanes). X1
+selects index number 16 * group + e of the line at the micro-op's width.
+For 16-bit indices only group bit 0 is used, and for 32-bit and 64-bit
+indices the group is not used. Indices are zero-extended. The X1 register
+holds 64 bits for lanes 0 to 7 and 32 bits for lanes 8 to 15, which never
+carry a 64-bit index, and the lane valid bits taken from the active mask.
+
+A1 adds the base to each index and registers bits 63:6 of each sum, the
+line address. ``ev_elements`` counts the lane valid bits of each beat that
+enters A1.
+
+X1 takes a beat only when A1 has room, and A1 has a skid register behind
+its output register, so the ready that X1 and the queue see is a flop. C1
+takes its input from the A1 output register.
 
 Coalescer
 ~~~~~~~~~
 
-C1 compares every pair of lanes (LANES(LANES-1)/2 compares of 58 bits) and
-every lane against the eight recent-line entries, and registers the match
-vectors. C2 sends each active lane to exactly one place: a recent-line entry
-(an earlier allocation), an earlier lane of the same micro-op (the slot that
-lane took), or one of two slots (a new line). When a micro-op has more than
-two new lines, C2 holds it and sends the next two in the following cycle;
-each such cycle is a group. C2 also compares the lanes against the two slot
-lines it wrote in the cycle before, because those are not yet in the file
-when C1 compared.
+The coalescer works on one beat at a time. C1 compares every pair of lanes
+(LANES(LANES-1)/2 compares of 58 bits) and every lane against the eight
+recent-line entries (8 x LANES compares), and registers the match vectors.
+A file match counts only for a valid entry, and for a scatter only for an
+entry with write intent. C1 also registers which active lanes are the first
+of their line in the beat.
+
+C2 sends each active lane to exactly one place: a recent-line entry (an
+earlier allocation), an earlier lane of the same beat (the slot that lane
+took), or one of two slots (a new line). The first two new lines in lane
+order take slot 0 and slot 1. When a beat has more than two new lines, C2
+holds it and sends two more in each following cycle. Each such cycle is a
+group.
+
+The file can change at the edge at which C1 loads a beat, because the group
+sent in that cycle writes its slots. C2 therefore ignores the C1 matches on
+the entries written at that edge, and compares the lanes against the two
+slot lines written there. Lanes join file entries only in the first group of
+a beat. Later groups of the beat carry only new lines and the lanes that
+share them.
 
 A recent-line entry holds a line address, the write-intent bit, a reference
 and the order number of the last micro-op that joined it. The reference is
-the entry's allocation number (5 bits, given in order by C2 to each slot)
-until the miss table reports the ID that the allocation received, and the ID
-after that. Lanes carry a reference, never an entry index, so an entry can
-be overwritten while lanes that joined it are still in flight. A slot
-replaces the oldest entry, or an entry with the same line and no write
-intent when a scatter allocates it. Each entry that leaves the file is an
-eviction, carried down the pipeline with the group that caused it, so that
-it reaches the miss table after every lane that joined the entry.
+the allocation number of the slot that wrote the entry (5 bits, given in
+order to every slot, modulo 32) until the miss table reports the ID that the
+allocation received (``res_*``), and the ID after that. Lanes and
+evictions carry references, never entry indices, so an entry can be
+overwritten while lanes that joined it are still in flight. A lane that
+joins a slot of its own group carries that slot's allocation number. Fewer
+than 32 allocations may be in flight between C2 and M1, so a number is never
+given out again while an entry still holds it.
 
-A scatter lane never joins an entry without write intent. A scatter
-micro-op with a non-zero mask is a barrier: younger micro-ops wait ahead of
-C1 until the filter reports that its last insert has been taken. C2 then
-clears the file, sending all valid entries as evictions in one group that
-carries no micro-op.
+Slots take the entries at the write pointer in turn: slot 0 the entry at the
+pointer, slot 1 the next, and the pointer moves on by the number of slots.
+Each valid entry written over is an eviction, carried in the group that
+wrote over it (``grp_evict_mask``, ``grp_evict_ref``, ``grp_evict_seq``).
+The miss table records the lanes of a group before its evictions, and the
+order number of an evicted entry includes the lanes of the same group that
+joined it, so an eviction never reaches the miss table before a lane that
+joined the entry.
+
+A scatter lane never joins an entry without write intent. Its line then
+takes a slot, and the entry without write intent for the same line may stay
+in the file until the barrier clears it, because no gather can reach the
+file in between. A scatter micro-op with a non-zero active mask is a
+barrier. Once its last beat has entered C1, younger beats wait in A1. After
+its last group has left C2 and ``barrier_done`` has come from the filter, C2
+sends one group with ``grp_uop`` at 0 that evicts every valid entry, and the
+file is empty when the next beat is compared. That group has no lanes, no
+slots, no mask, and ``grp_first`` and ``grp_last`` at 0.
+
+A micro-op whose active mask is zero gives one group with no lanes and no
+slots, with ``grp_first`` and ``grp_last`` at 1. ``grp_first`` marks the
+first group of the micro-op's first beat and ``grp_last`` the last group of
+its last beat. ``grp_mask`` is the active mask in every group of the
+micro-op. ``ev_coalesced`` counts the lanes of each group that joined an
+entry or an earlier lane, one cycle after the group is formed.
+
+The group register has a skid register behind it, so that C2 and the stages
+before it see only a flop as ready, whatever the timing of ``grp_ready``.
+A group is offered on the bundle in the cycle after it is formed when the
+register is free. From an index line taken at the pins with its micro-op
+waiting, the first group is offered after six edges (I1 to C2).
 
 Filter
 ~~~~~~
 
 The filter has four banks, chosen by line address bits 1:0, of four ways
-each. A way is one 64x28 SRAM, indexed by the set (line address bits 7:2).
-A word holds a valid bit, a 17-bit partial tag (line address bits 24:8) and
-5-bit insert and retire counts. Flops beside it hold a set-pending bit for
-every bank and set, and for every set 5-bit overflow insert and retire
-counts.
+each. A way is one 64x28 SRAM (``g_bank[B].g_way[W].u_way``), indexed by
+the set (line address bits 7:2). Each bank also keeps, in flops, a
+set-pending bit, a full bit and 5-bit overflow insert and retire counts for
+each of its 64 sets.
 
-An insert or retire reads all four ways of its set, then writes one way one
-cycle later. An insert counts on the valid way whose tag matches; else, when
-the set's overflow is pending, on the overflow; else on a free way, which it
-makes valid with a zero retire count; else on the overflow. A retire counts
-on the matching way, else on the overflow. A way whose counts become equal
-is freed. The set-pending bit is set while any way or the overflow of the
-set is pending.
+=========  ==========================================================
+Word bits  Field
+=========  ==========================================================
+27         valid
+26:10      partial tag (line address bits 24:8)
+9:5        insert count
+4:0        retire count
+=========  ==========================================================
 
-A gather slot looks up only when its set-pending bit is set. It hits when
-the valid way with its partial tag has more inserts than retires, and its
-ticket is that way's insert count; with no such way, it hits when the
-overflow is pending, with the overflow insert count as ticket. A hit
-allocates the line held. A retire that brings a count to a held line's
-ticket releases it; the filter reports each retire's new count (a release
-event) to F2, M1 and the miss table in the cycle of its write.
+A target (a way, or the set's overflow) is pending while its insert and
+retire counts differ. Its pending number is the insert count minus the
+retire count, modulo 32.
 
-After a core reset the filter writes zero into every word of all sixteen
-SRAMs in 64 cycles, and the core ports stay not ready until it ends.
+Updates
+^^^^^^^
+
+An insert or retire reads all four ways of its set in one cycle and writes
+one way, or the overflow counts, in the next. The new word is formed from
+the SRAM outputs in the write cycle itself, so the bank logic is placed
+beside its four SRAMs. A bank does one update every two cycles and serves
+nothing else between an update's read and its write.
+
+An insert counts on the valid way whose tag matches; else, when the set's
+overflow is pending, on the overflow; else on the lowest free way, which it
+makes valid with insert count 1 and retire count 0; else on the overflow. A
+retire counts on the valid way whose tag matches, else on the overflow, and
+always adds exactly one. A way whose counts become equal is written with its
+valid bit clear. An insert whose target already has 31 pending is refused
+and nothing is written. After every write the set-pending bit records
+whether a way of the set is valid or its overflow is pending, and the full
+bit whether any of them has 31 pending.
+
+Scatter channels
+^^^^^^^^^^^^^^^^
+
+Each insert channel registers the offered insert at the pins in every cycle
+until it is taken. An insert asks for its bank only while its tag is the
+barrier tag. When the bank grants the read and the set's full bit is clear,
+the insert cannot be refused, so the channel raises ``sct_ins_ready`` for
+the write cycle and the insert is taken at the edge that counts it. When
+the full bit is set, the channel waits for the outcome: a counted insert
+gets ``sct_ins_ready`` in the second cycle after its write, and a refused
+one waits without ready until a retire is written to the same bank and set,
+then asks again. An insert is therefore never taken before it is counted,
+and a retire, which comes after its insert was taken, always finds it.
+
+Each retire channel has a head and a skid register behind the pins, with
+``sct_ret_ready`` high while the skid register is empty. A retire asks for
+its bank from the head register and leaves it at the end of its write.
+
+The sustained rates are one update per bank every two cycles, one insert
+per insert channel every three cycles and one retire per retire channel
+every two cycles.
+
+Bank arbitration
+^^^^^^^^^^^^^^^^
+
+In a cycle in which a bank neither writes nor sweeps, it gives its read as
+follows.
+
+1. Inserts go first. Lookups never wait at the same time, because younger
+   micro-ops are held ahead of C1 while a barrier is open.
+2. Lookups and retires take the bank in turn. When both wait, the one whose
+   kind did not have the bank's previous read goes first (an insert's read
+   counts as an update's).
+3. Two lookup slots in one bank are read in two cycles, slot 0 first.
+4. Two updates of one kind in one bank go channel 0 first, except that the
+   channel that lost the previous such contention goes first.
+
+Lookups
+^^^^^^^
+
+A gather slot reads its bank at F1 only when the set-pending bit of its set
+is set, so gather-only traffic never reads the SRAMs. The group leaves F1
+in the cycle in which its last needed read is granted, provided F2 is empty
+or moves on. In the cycle after a slot's read the filter compares the
+partial tags. The slot is held when a valid way with its tag has a pending
+count, with that way's insert count as ticket. Otherwise it is held when
+the overflow is pending, with the overflow insert count as ticket. The hold
+reference is {bank, set, way, ticket}, with way 4 for the overflow.
+
+A slot result that is ready before its group leaves F1, and the results of
+a group that F2 holds while the lookup register waits, are kept in small
+registers. Every cycle these results, and those formed from the SRAM
+outputs, are compared against the release events of that cycle, and a
+result whose ticket an event reaches is no longer held. The lookup register
+does not change while it waits. The miss table compares the events against
+it at M1.
+
+Alias
+^^^^^
+
+A lookup whose bank is reading or writing an insert or retire to the
+lookup's own set waits for that write. Because a write always follows its
+read in the next cycle, a lookup never reads a word with a write pending.
+The lookup loses exactly one cycle when the update writes in the cycle in
+which the lookup would read. It loses two when the bank gives that cycle's
+read to the update (an insert, or a retire that has the turn). ``ev_alias``
+is 1 in every cycle in which at least one lookup slot waits for this
+reason.
+
+Release events
+^^^^^^^^^^^^^^
+
+For every retire written, the filter drives ``rel_valid[k]`` (k is the
+retire channel), ``rel_where`` {bank, set, way} and ``rel_count`` (the new
+retire count) from a register, in the cycle after the write. A lookup that
+read the old word reads at least one cycle before the retire's read, so
+the event comes no earlier than the third cycle after the lookup's read,
+when the result is in F1, F2, the lookup register or the miss table.
+
+Barrier
+^^^^^^^
+
+When the last group of a scatter micro-op with a non-zero mask leaves F1,
+the filter registers its tag and opens the barrier. A scatter micro-op with
+a zero mask opens none. Inserts with other tags wait in their pin
+registers. The filter pulses ``barrier_done`` for one cycle, and closes the
+barrier, once the insert marked ``sct_ins_last`` has been counted and no
+other insert with the barrier tag waits in either channel.
+
+Reset sweep
+^^^^^^^^^^^
+
+Reset clears the set-pending, full and overflow flops. From the first cycle
+after the reset synchronizer releases, the filter writes zero into set 0 to
+63 of all sixteen SRAMs at once, one set a cycle. ``sweep_busy`` is high
+from reset to the end of the 64th sweep cycle, and ``grp_ready`` stays low
+meanwhile. The ready registers of the scatter channels follow
+``ports_enabled`` one cycle later.
+
+Other filter signals
+^^^^^^^^^^^^^^^^^^^^
+
+==================  ===  ==================================================
+Signal              Dir  Meaning
+==================  ===  ==================================================
+``ports_enabled``   in   the scatter ports may take transfers
+``scan_en``         in   test enable of the F2 and lookup-register clock gates
+``barrier_done``    out  one-cycle pulse, the barrier's last insert is counted
+``sweep_busy``      out  the reset sweep runs
+``filter_idle``     out  no group in F1, F2 or the lookup register, no insert or retire held and no bank write, while pending scatters may remain
+``ev_alias``        out  a lookup cycle lost to an alias
+==================  ===  ==================================================
 
 Miss table
 ~~~~~~~~~~
 
-The miss table has 256 entries. Even IDs are in one 128x64 SRAM and odd IDs
-in the other; a word holds the line address and the write-intent bit. The
-state of each entry is kept in flops: allocated, requested, filled, held,
-named by the recent-line file, and the order number of the last micro-op
-that refers to it. Free IDs are kept as a bitmap for each parity; the head
-of each is the lowest free ID, found afresh each cycle from the registered
-bitmap, and the grant at M1 takes it and clears its bit in the same cycle.
+The miss table has 256 entries, named by their miss ID. Even IDs keep their
+line in one 128x64 SRAM and odd IDs in the other, at word ID/2. A word holds
+the line address in bits 57:0, the write-intent bit in bit 58 and zeros
+above. The state of every entry is kept in flops.
 
-At M1 each slot of a group is given an ID, its SRAM word is written, and
-the allocation number is mapped to the ID (a 32-entry table, which also
-resolves the references of lanes and evictions). The lane IDs are written
-into the micro-op's element-map row. A slot that is not held, whose channel
-has a credit and no older waiting request, goes straight to the M2 request
-register; any other request waits and is later read back through its SRAM's
-read port.
+============  ================================================  ==================================
+State         Set by                                            Cleared by
+============  ================================================  ==================================
+allocated     grant                                             free
+held          grant of a held slot                              its entry leaving the held table
+requested     its request at the pins (set at the end of that   grant
+              cycle)
+filled        a fill that is used                               grant
+named         grant                                             an eviction record naming the entry
+waiting       grant of a slot that is neither held nor sent     pick for read-back
+              straight away; release of a held entry
+busy          grant, and a lane of a later group naming it      ``done_seq`` equal to its order
+                                                                number
+order number  grant and every lane naming the entry, which      never
+              write the micro-op's ``lk_seq``
+============  ================================================  ==================================
 
-An entry is freed once it has been filled, no recent-line entry names it,
-and every micro-op up to the last one that refers to it has completed.
+Allocation
+  The lookup bundle is taken at M1 when ``lk_valid`` and ``lk_ready`` are
+  both high. Each valid slot gets an ID in that cycle, and the free bitmaps,
+  the entry state, the allocation-number table and the results
+  (``res_valid``, ``res_num``, ``res_id``) are written at its end, so the
+  next group is granted from the new heads. The head of a parity is the
+  lowest free ID of its registered bitmap. A group with two slots takes one
+  ID of each parity, the even one for slot 0. A lone slot takes the parity
+  with more free IDs, the even one on a tie. The free counts that decide this
+  are registers and are exact.
+
+Stalls at M1
+  ``lk_ready`` is low in these cases, and the group waits whole:
+
+  * ``ports_enabled`` is low.
+  * The group has two slots and one parity has no free ID. A pair is never
+    split.
+  * The group has one slot and no ID is free.
+  * A held slot finds no free entry in the 16-entry held table (two held
+    slots need two). The test uses ``lk_slot_held`` as registered, so a
+    release in the same cycle lifts the stall only in the next cycle.
+
+References
+  A lane or eviction reference with bit 8 set names an allocation number,
+  which the 32-entry allocation-number table turns into an ID. A lane whose
+  number is that of a slot in its own group takes the ID granted to that
+  slot in the same cycle. The resolved lane IDs, eviction IDs and SRAM words
+  are registered at the end of M1. In M2 the SRAM words are written, the
+  element-map row is written (see Completion), the lanes set the busy bit
+  and last order number of their entries, and the evictions clear the named
+  bit. Lanes and evictions take effect in the same cycle, so an entry that
+  one group both joins and evicts is never free in between. The order number
+  of an eviction (``lk_evict_seq``) is only compared with the entry's own in
+  an assertion.
+
+Held lines
+  A slot with ``lk_slot_held`` set is allocated held, unless a release event
+  for its hold reference and ticket arrives in its M1 cycle or arrived while
+  it waited at M1. A held entry keeps its ID, hold reference
+  (``lk_slot_hold[15:5]``, bank, set and way in the form of ``rel_where``)
+  and ticket (``lk_slot_hold[4:0]``) in the held table. Each cycle every
+  entry compares both release events, and a match of reference and count
+  (``rel_count``) with the ticket marks it released. The lowest released
+  entry leaves the table each cycle. Its held bit then clears and its ID
+  becomes waiting, so its request is read back from the SRAM.
+
+Requests
+  Channel k sends IDs of parity k. A slot that is not held goes straight to
+  the channel's request register at the end of M1 when the channel has a
+  credit and nothing waiting, that is no waiting ID of its parity and no
+  read-back in flight. Otherwise its ID is marked waiting. Each channel that
+  has a credit picks one waiting ID a cycle, the lowest one above the ID it
+  picked last, else the lowest. The pick is registered, the SRAM is read in
+  the next cycle, and the word enters the request register in the cycle
+  after, so a waiting request reaches the pins three cycles after its pick.
+  The SRAM word of a slot is written in M2, and a waiting ID is picked in M2
+  at the earliest, so its read follows the write. A credit is spent at the
+  direct decision or at the pick.
+
+Credits
+  Each channel has a credit counter. While ``ports_enabled`` is low it
+  follows ``cfg_credits0`` and ``cfg_credits1``, where 0 and any value above
+  16 count as 16. It is loaded again when ``cfg_load`` is high, less a
+  request spent in that cycle. ``miss_credit`` is registered at the pins, so
+  a returned credit counts one cycle later. ``cfg_load`` is only given when
+  the unit is empty, so a load meets no returned credit.
+
+Fills
+  ``fill_ready`` equals ``ports_enabled``. A fill taken at the pins is
+  registered and decided in the next cycle on the registered state. It is
+  used when its entry is allocated, requested and not filled, and is
+  dropped and counted otherwise. A fill that reaches the pins in the same
+  cycle as the request of its ID is compared with a registered copy of that
+  request and dropped. Of two fills for one ID in one cycle, channel 0 is
+  used.
+
+Freeing
+  An entry is freed when it is filled, not named and not busy. Up to two IDs
+  of each parity are freed a cycle, the lowest freeable ID in each half of
+  the parity. The free counts follow grants and frees.
+
+Apart from the bundles in Unit boundaries and the block's own miss-request
+and fill ports, the miss table has these ports.
+
+===================  =====  ====  ==================================================
+Port                 Width  Dir   Function
+===================  =====  ====  ==================================================
+``ports_enabled``    1      in    core out of reset and sweep, from a flop
+``cfg_load``         1      in    load both credit counters
+``cfg_credits0/1``   5      in    ``CREDITS`` fields of the core's copy
+``map_*``            175    out   element-map write and micro-op queue entry (see Completion)
+``entry_filled``     256    out   filled bit of every entry
+``entry_held``       256    out   held bit of every entry
+``done_valid``       1      in    a micro-op has completed
+``done_seq``         7      in    its order number
+``ev_requests``      2      out   requests at the pins this cycle
+``ev_held``          2      out   slots allocated held this cycle
+``ev_fill_drops``    2      out   fills dropped this cycle
+``ev_credit_stall``  1      out   some channel has a waiting ID and no credit
+``mt_empty``         1      out   no allocated entry unfilled, held table empty, no request at the pins, every credit home
+===================  =====  ====  ==================================================
+
+``mt_empty`` does not wait for filled entries that the recent-line file
+still names, because those stay allocated until they are evicted.
 
 Completion
 ~~~~~~~~~~
 
-The element-map row of a micro-op holds one 16-bit field for each element:
-its miss ID (bits 7:0) and a valid bit (bit 8). Completion reads the row of
-the oldest micro-op once its last group has passed M1, and completes its
-elements whose entries are filled and not held.
+Completion owns the element map, four 64x64 SRAMs addressed by the micro-op
+tag. Each row holds four elements, one 16-bit field each, with the miss ID in
+bits 7:0 and a valid bit in bit 8. The miss table writes the lanes of a group
+in M2 from registers, with a write mask that covers only those lanes.
+
+=====================  =====  ===================================================
+Signal                 Width  Meaning
+=====================  =====  ===================================================
+``map_valid``          1      a group of a micro-op is in M2
+``map_tag``            6      micro-op tag, the map row
+``map_seq``            7      micro-op order number
+``map_mask``           16     the micro-op's active element mask
+``map_last``           1      last group of the micro-op
+``map_lane_valid``     16     lanes resolved in this group
+``map_lane_id``        16x8   their miss IDs
+=====================  =====  ===================================================
+
+The last group of a micro-op enqueues it in a 64-entry queue of tag, order
+number and mask, in the cycle of its map write, so its row is complete when
+it is read. Earlier groups do not enqueue. Rows are read in queue order, one
+a cycle, into a four-entry row buffer, and a read is issued only while fewer
+than four rows are read or buffered. The oldest buffered row is the head.
+
+Each cycle the head's elements still to complete are looked up in
+``entry_filled`` and ``entry_held`` by their IDs. Those that are filled and
+not held form a beat. A beat is made when it has at least one element, or
+when no element is left, which makes it the micro-op's last beat. A
+micro-op with a zero mask therefore gets exactly one beat, with a zero mask.
+The next row is the head in the cycle after the last beat, so one micro-op a
+cycle can complete.
+
+Beats pass through the output register (``cmp_valid``, ``cmp_tag``,
+``cmp_mask``) and one skid entry, so ``cmp_ready`` only steers those
+registers. One cycle after the last beat of a micro-op is taken at the port,
+completion reports ``done_valid`` with ``done_seq``. Done reports come in
+micro-op order. A row is never read and written in one cycle, because a tag
+is reused only after its micro-op has completed. ``cmp_empty`` is a
+registered flag that the queue, the row buffer and the output are empty.
+
+Configuration
+~~~~~~~~~~~~~
+
+``vrp_csr`` holds the AXI4-Lite slave and the registers in ``lite_clk`` and
+the counters in ``clk``. Every signal that crosses between the clocks comes
+from a flop and goes to a flop:
+
+==================  =========  ==============================================
+Signal              Direction  Meaning
+==================  =========  ==============================================
+credits             to core    the two 5-bit ``CREDITS`` fields
+apply request       to core    an apply is pending
+counter select      to core    bits 4:2 of the counter's address
+snapshot            to lite    the selected counter, 32 bits
+in reset            to lite    the core ports are not enabled
+empty               to lite    the core is empty
+apply acknowledge   to lite    the core has copied the configuration
+==================  =========  ==============================================
+
+The write and read channels are independent. Write address and write data
+are taken in either order, each with its own ready. Both readies stay low
+from their handshake until the write response has been taken, so one write
+is outstanding at a time. The write is done in the cycle after both are
+held, and ``axi_bvalid`` rises at the same edge. A read address is taken
+when ``axi_arready`` is high, which it is while no read is in progress.
+``axi_rvalid`` rises at the first ``lite_clk`` edge after the address
+handshake, or at the second for a counter. The counter select is
+registered at the address handshake, the core registers the selected
+counter in every cycle, and the lite side samples that snapshot at the
+second ``lite_clk`` edge after the select changed. The three readies are flops masked by
+``lite_rst``, so the slave takes an access in the first cycle after its
+reset. Every ready and valid output is low while ``lite_rst`` is high, and
+an access in progress is dropped.
+
+The two low address bits are ignored for every register. A write to
+``CREDITS`` changes byte 0 (channel 0) and byte 1 (channel 1) where their
+``axi_wstrb`` bits are set, and a write to ``CONTROL`` sets the apply
+request when byte 0 is written with bit 0 set. A write to a read-only
+register is answered ``OKAY`` and changes nothing.
+
+An apply is a four-phase handshake. The lite side raises the request, the
+core copies the configuration once it is empty and raises its acknowledge,
+the lite side then drops the request and the core drops the acknowledge. An
+apply written while the previous acknowledge is still high waits for it to
+drop, so ``CONTROL.apply`` and ``STATUS[2]`` read 1 until the copy of that
+apply is done. The core also copies the configuration in the first cycle in
+which the core ports are enabled after a reset. A copy converts each field
+(0 or more than 16 becomes 16) into ``cfg_credits0`` and ``cfg_credits1``
+and pulses ``cfg_load`` for one cycle.
+
+The core is empty when the micro-op queue, X1, A1 and the coalescer hold
+nothing, ``filter_idle``, ``mt_empty`` and the completion unit's
+``cmp_empty`` are all high. ``STATUS[1]`` reads 0 while ``STATUS[0]`` is 1.
+
+The counter events are registered at the counters and added in the next
+cycle:
+
+====================  =====  ===============  ==================
+Event                 Width  Source           Counter
+====================  =====  ===============  ==================
+``ev_uop``            1      micro-op queue   ``UOPS``
+``ev_elements``       5      A1               ``ELEMENTS``
+``ev_requests``       2      miss table       ``REQUESTS``
+``ev_coalesced``      5      coalescer        ``COALESCED``
+``ev_held``           2      miss table       ``HELD``
+``ev_fill_drops``     2      miss table       ``FILL_DROPS``
+``ev_credit_stall``   1      miss table       ``CREDIT_STALLS``
+``ev_alias``          1      filter           ``ALIAS_DELAYS``
+====================  =====  ===============  ==================
+
+Wrappers and top
+~~~~~~~~~~~~~~~~
+
+``vrp_reset_sync`` is two plain flops that sample the reset pin. They hold
+the pin's polarity, and the domain's reset is the inverse of the second
+flop, so a domain whose flops start at zero starts in reset. The core's
+synchronizer is ``u_core_reset_sync`` and the lite one
+``u_lite_reset_sync``.
+
+``vrp_clock_gate`` holds the kit's ICGx1_ASAP7_75t_R (pins CLK, ENA, SE,
+GCLK) with ``scan_en`` on SE. The gated registers are the index buffer's
+input, head and write registers, the X1 register, the A1 output and skid
+registers, the C1 register, the coalescer's group and skid registers and
+the line of each recent-line entry.
+
+``vrp_sram_64x256`` holds one fakeram7_64x256 named ``u_ram``. Its model in
+``rtl/models`` reads at the rising edge with ``ce_in`` high and ``we_in``
+low, keeps the read data until the next read, writes with both high without
+changing the read data, and corrupts the whole array and the read data when
+the enable or the address is unknown while the macro may be enabled.
+
+The core ports are enabled (``ports_enabled``) while the core is out of
+reset and the filter's sweep is done. The output ports must come straight
+from flops, so the ready flops of the index line and micro-op ports are
+loaded one cycle ahead from ``ports_opening``, which the top forms from a
+count of the sweep's cycles. They open in the first cycle after the sweep,
+together with the other ports, and fall at the first edge of the core's
+internal reset, so they are low from its second cycle on. An assertion
+checks that ``ports_enabled`` follows ``ports_opening`` by one cycle.
+
+``scan_out`` is driven to zero in the RTL. The flow drives it from the ends
+of the chains that it stitches.
 
 Unit boundaries
 ---------------

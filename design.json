@@ -20,17 +20,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9, "target_ns": 0.9},
-    {"port": "lite_clk", "period_ns": 1.8, "target_ns": 1.8}
+    {
+      "port": "clk",
+      "period_ns": 0.9,
+      "target_ns": 0.9
+    },
+    {
+      "port": "lite_clk",
+      "period_ns": 1.8,
+      "target_ns": 1.8
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "lite_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lite_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "vrp_tb",
-    "files": ["model/vrp_ref.sv", "tb/vrp_tb_pkg.sv", "tb/vrp_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "model/vrp_ref.sv",
+      "tb/vrp_tb_pkg.sv",
+      "tb/vrp_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
-    "seconds": 40,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -48,9 +72,25 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/vrp_ref.sv",
-  "macros": ["fakeram7_64x256", "fakeram7_64x28", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_64x28",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/vrp_func.sdc"]},
-  "goal": {"figure": "bench_index_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "tools/tools.mk",
+    "sdc": [
+      "constraints/vrp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_index_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -289,12 +289,12 @@ Registers
 ---------
 
 The registers sit in the ``lite_clk`` domain. Addresses are byte addresses
-of 32-bit words; the two low address bits and ``axi_wstrb`` are ignored for
-the counters and for ``ID`` and ``PARAMS``. An access to an address not in
-the table gets ``SLVERR`` (``2'b10``); a write there changes nothing and a
-read returns zero. Every other access gets ``OKAY``. For ``CREDITS`` and
-``CONTROL`` the two low address bits are ignored as well, and a write changes
-only the bytes whose ``axi_wstrb`` bit is set.
+of 32-bit words, and the two low address bits are ignored for every
+register. A write to ``CREDITS`` or ``CONTROL`` changes only the bytes whose
+``axi_wstrb`` bit is set; a write to a read-only register changes nothing.
+An access to an address not in the table gets ``SLVERR`` (``2'b10``); a
+write there changes nothing and a read returns zero. Every other access gets
+``OKAY``.
 
 =======  ================  ====  ============  ==========================================
 Offset   Name              Type  Reset         Function

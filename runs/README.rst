@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, by the run's
+own timer; before the clock tree the clocks are ideal. Area is standard-cell
+area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `trial synthesis, LANES = 16 <trial_synthesis.rst>`_
+     - 21faed1
+     - synthesis
+     - -106 (estimate, before repair)
+     - -26,546
+     - not run
+     - not run
+     - not run
+     - 124,788
+     - 25,986
+   * - `trial synthesis, LANES = 8 <trial_synthesis.rst>`_
+     - 21faed1
+     - synthesis
+     - -90 (estimate, before repair)
+     - -22,236
+     - not run
+     - not run
+     - not run
+     - 105,191
+     - 23,379
+   * - `trial placement <trial_placement.rst>`_
+     - b860cda
+     - placement
+     - 0 (worst register path +14)
+     - 0
+     - not run (ideal clocks)
+     - routable estimate, 3% of the die over 100%
+     - not run
+     - 136,846 placed (6,630 taps)
+     - see record

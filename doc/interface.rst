@@ -279,9 +279,9 @@ leads to the first miss request 10 cycles later: index line in (I1) to miss
 request out (M2), at most 12 cycles.
 
 Each filter bank does one insert or retire (a read and a write) every two
-cycles. An insert channel takes at most one insert every three cycles and a
-retire channel one retire every two cycles, because an insert is taken only
-once it has been counted. With lines spread over the banks the block
+cycles. An insert channel takes at most one insert every three cycles, and a
+retire channel one retire every two, because each waits in its pin register
+until its bank has read the set. With lines spread over the banks the block
 therefore sustains two inserts every three cycles and one retire a cycle,
 and with every line in one bank one event every two cycles.
 

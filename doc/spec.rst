@@ -270,14 +270,33 @@ Scatter channels
 
 Each insert channel registers the offered insert at the pins in every cycle
 until it is taken. An insert asks for its bank only while its tag is the
-barrier tag. When the bank grants the read and the set's full bit is clear,
-the insert cannot be refused, so the channel raises ``sct_ins_ready`` for
-the write cycle and the insert is taken at the edge that counts it. When
-the full bit is set, the channel waits for the outcome: a counted insert
-gets ``sct_ins_ready`` in the second cycle after its write, and a refused
-one waits without ready until a retire is written to the same bank and set,
-then asks again. An insert is therefore never taken before it is counted,
-and a retire, which comes after its insert was taken, always finds it.
+barrier tag. ``sct_ins_ready`` is raised only for an insert whose count is
+certain, that is one that its bank reads in that cycle or has read, and
+that cannot be refused. The ready is high in one of three cycles.
+
+Read cycle
+  The insert was already registered in the cycle before, it waits while
+  its bank writes an update to another set, the set's full bit was clear
+  in the cycle before, and no insert of the other channel goes first. The
+  bank's next read is then this insert, so the ready is raised for that
+  read. The full bit is taken one cycle early to keep the ready flop's
+  input shallow. It is still current, because a bank's write always
+  follows its own read.
+
+Write cycle
+  The bank grants the read and the set's full bit is clear, so the insert
+  cannot be refused.
+
+Second cycle after the write
+  The full bit was set and the write counted the insert. A refused insert
+  waits without ready until a retire is written to the same bank and set,
+  then asks again.
+
+An insert is therefore counted at the edge that takes it or at the next
+one. A retire is taken at the earliest in the cycle after its insert, and
+reads its bank one cycle later, so it always finds the count. Because a
+ready never goes to an insert that could be refused, the 31-pending limit
+holds exactly.
 
 Each retire channel has a head and a skid register behind the pins, with
 ``sct_ret_ready`` high while the skid register is empty. A retire asks for
@@ -285,7 +304,9 @@ its bank from the head register and leaves it at the end of its write.
 
 The sustained rates are one update per bank every two cycles, one insert
 per insert channel every three cycles and one retire per retire channel
-every two cycles.
+every two cycles. Two channels that offer their inserts in pairs to one
+bank keep it at its rate, because the second insert of a pair waits
+through the first one's write and is taken at its own read.
 
 Bank arbitration
 ^^^^^^^^^^^^^^^^
@@ -300,7 +321,9 @@ follows.
    counts as an update's).
 3. Two lookup slots in one bank are read in two cycles, slot 0 first.
 4. Two updates of one kind in one bank go channel 0 first, except that the
-   channel that lost the previous such contention goes first.
+   channel that lost the previous such contention goes first. An insert
+   whose ready was raised for its read goes before the other channel's
+   insert.
 
 Lookups
 ^^^^^^^
@@ -352,7 +375,12 @@ the filter registers its tag and opens the barrier. A scatter micro-op with
 a zero mask opens none. Inserts with other tags wait in their pin
 registers. The filter pulses ``barrier_done`` for one cycle, and closes the
 barrier, once the insert marked ``sct_ins_last`` has been counted and no
-other insert with the barrier tag waits in either channel.
+other insert of the barrier waits in either channel.
+
+An insert registered after the barrier's last insert was taken belongs to
+a younger scatter. It waits until the barrier closes even when its tag
+equals the barrier tag, because the core may reuse the tag of a scatter
+that completed before its last insert was taken.
 
 Reset sweep
 ^^^^^^^^^^^
@@ -681,16 +709,17 @@ grp_evict_seq          8x7     order number of the last micro-op that joined eac
 =====================  ======  =================================================
 
 Lookup (filter to miss table, F2 output): every group field, renamed
-``lk_``, and for each slot ``lk_slot_held`` (1) and ``lk_slot_hold`` (16:
-bank 2, set 6, way 3 with 4 for the overflow, ticket 5). The filter also
-drives ``rel_valid`` (2), ``rel_where`` (2x11: bank, set, way) and
-``rel_count`` (2x5) for each retire written, and takes ``sct_barrier``
-(the tag of the scatter at the barrier) when the scatter's last group
-passes F1.
+``lk_``, and for each slot ``lk_slot_held`` (1) and ``lk_slot_hold`` (16),
+which packs {bank (2), set (6), way (3, with 4 for the overflow), ticket
+(5)} from bit 15 down. For each retire written, the filter drives
+``rel_valid`` (2), ``rel_where`` (2x11, {bank, set, way}) and ``rel_count``
+(2x5) from a register in the cycle after the write. The filter has no
+barrier input. It registers ``grp_tag`` itself when the last group of a
+scatter micro-op with a non-zero mask leaves F1.
 
 Allocation (miss table back to the coalescer): ``res_valid`` (2),
 ``res_num`` (2x5) and ``res_id`` (2x8), one for each slot granted at M1.
-The filter tells the coalescer ``barrier_done`` (1) when a barrier's last
-insert has been taken. Completion reads the miss table's filled and held
-bits by ID, and tells it ``done_seq`` (7) and ``done_valid`` (1) when a
-micro-op has completed.
+The filter tells the coalescer ``barrier_done`` (1) when the barrier
+closes, once its last insert has been counted. Completion reads the miss
+table's filled and held bits by ID, and tells it ``done_seq`` (7) and
+``done_valid`` (1) when a micro-op has completed.

@@ -125,6 +125,7 @@ module vrp_filter (
 
     // update sources: inserts 0 and 1, retires 0 and 1
     wire [1:0]    insert_request;
+    wire [1:0]    insert_ahead;
     wire [1:0]    retire_request;
     wire [3:0]    source_request = {retire_request, insert_request};
     wire [99:0]   source_line;
@@ -211,7 +212,10 @@ module vrp_filter (
             wire         insert_any = |bank_inserts;
             wire         retire_any = |bank_retires;
             wire         look_any = |look_request;
-            wire         insert_pick = ~bank_inserts[0] | (bank_inserts[1] & source_waited[1] & ~source_waited[0]);
+            // an insert already given its ready goes first among inserts
+            wire [1:0]   inserts_ahead = bank_inserts & insert_ahead;
+            wire         insert_pick = inserts_ahead[1]
+                                     | (~inserts_ahead[0] & (~bank_inserts[0] | (bank_inserts[1] & source_waited[1] & ~source_waited[0])));
             wire         retire_pick = ~bank_retires[0] | (bank_retires[1] & source_waited[3] & ~source_waited[2]);
             wire [1:0]   update_pick = insert_any ? {1'b0, insert_pick} : {1'b1, retire_pick};
             wire         bank_free = ~write_busy & ~sweep_busy;
@@ -352,6 +356,7 @@ module vrp_filter (
             always @(posedge clk) begin
                 if (!rst) begin
                     assert (!(write_busy && (look_now || update_now)));
+                    assert (!(&inserts_ahead));
                     if (look_now) begin
                         assert (!(write_busy && write_set == read_set));
                     end
@@ -408,8 +413,10 @@ module vrp_filter (
     reg          barrier_active;
     reg  [5:0]   barrier_tag;
     reg          barrier_last;
+    reg          barrier_closing;
     wire [1:0]   insert_outstanding;
     wire [1:0]   insert_last_now;
+    wire [1:0]   insert_last_taken;
     wire         barrier_start = f1_advance & grp_uop & grp_scatter & grp_last & (|grp_mask);
     wire         barrier_fire = barrier_active & (barrier_last | (|insert_last_now)) & ~|insert_outstanding;
 
@@ -417,6 +424,7 @@ module vrp_filter (
         if (rst) begin
             barrier_active <= 1'b0;
             barrier_last <= 1'b0;
+            barrier_closing <= 1'b0;
             barrier_done <= 1'b0;
         end else begin
             barrier_done <= barrier_fire;
@@ -430,8 +438,16 @@ module vrp_filter (
             end else if (|insert_last_now) begin
                 barrier_last <= 1'b1;
             end
+            if (barrier_fire) begin
+                barrier_closing <= 1'b0;
+            end else if (barrier_active & (|insert_last_taken)) begin
+                barrier_closing <= 1'b1;
+            end
         end
     end
+
+    // an insert registered after the barrier's last one was taken belongs to a younger scatter, even with the same tag
+    wire         barrier_after_last = barrier_active & ~barrier_fire & (barrier_closing | (|insert_last_taken));
 
     always @(posedge clk) begin
         if (barrier_start) begin
@@ -449,10 +465,15 @@ module vrp_filter (
             reg  [24:0]  line;
             reg  [5:0]   tag;
             reg          last;
+            reg          younger;
             reg          busy;
+            reg          busy_last;
             reg          early;
             reg          counted;
             reg          blocked;
+            reg          ahead;
+            reg          waiting;
+            reg          room;
             reg          ready;
 
             wire         offered = sct_ins_valid[k];
@@ -463,12 +484,21 @@ module vrp_filter (
             wire         unblock = (rel_valid[0] & (rel_where[10:3] == index)) | (rel_valid[1] & (rel_where[21:14] == index));
             wire         early_ok = ~set_full[index];
 
-            // a grant raises ready at once when the set has no count at the limit
-            wire         ready_next = ports_enabled & ((source_grant[k] & early_ok) | (counted_now & ~early));
+            // the read is certain next cycle when the bank now writes another set and no other insert goes first
+            wire [1:0]   own_bank = line[1:0];
+            wire         bank_writes_other = bank_write_busy[own_bank] & (bank_write_set[own_bank*6 +: 6] != line[7:2]);
+            wire         rival = insert_request[1-k] & (source_line[(1-k)*25 +: 2] == own_bank);
+            wire         first_next = (k == 1) ? ~pair_second[0] : pair_second[0];
+            wire         ahead_next = ports_enabled & insert_request[k] & waiting & room & bank_writes_other & (~rival | first_next);
 
-            assign insert_request[k] = valid & ~busy & ~counted & ~blocked & barrier_active & mine;
-            assign insert_outstanding[k] = (valid | busy) & ~counted & ~counted_now & mine;
-            assign insert_last_now[k] = counted_now & last & mine;
+            // ready for the read cycle when ahead, else for the write cycle when no count of the set is at the limit
+            wire         ready_next = ahead_next | (ports_enabled & ((source_grant[k] & ~ahead & early_ok) | (counted_now & ~early)));
+
+            assign insert_request[k] = valid & ~younger & ~busy & ~counted & ~blocked & barrier_active & mine;
+            assign insert_ahead[k] = ahead;
+            assign insert_outstanding[k] = ((valid & ~younger & mine) | busy) & ~counted & ~counted_now;
+            assign insert_last_now[k] = counted_now & busy_last;
+            assign insert_last_taken[k] = ready & last;
             assign source_line[k*25 +: 25] = line;
             assign sct_ins_ready[k] = ready;
             assign insert_valid_any[k] = valid | counted;
@@ -477,14 +507,24 @@ module vrp_filter (
             always @(posedge clk) begin
                 if (rst) begin
                     valid <= 1'b0;
+                    waiting <= 1'b0;
+                    younger <= 1'b0;
                     busy <= 1'b0;
                     early <= 1'b0;
                     counted <= 1'b0;
                     blocked <= 1'b0;
+                    ahead <= 1'b0;
                     ready <= 1'b0;
                 end else begin
                     valid <= offered & ~ready;
+                    waiting <= valid;
+                    ahead <= ahead_next;
                     ready <= ready_next;
+                    if (!valid) begin
+                        younger <= barrier_after_last;
+                    end else if (barrier_fire) begin
+                        younger <= 1'b0;
+                    end
                     if (source_grant[k]) begin
                         busy <= 1'b1;
                         early <= early_ok;
@@ -513,12 +553,28 @@ module vrp_filter (
                 end
             end
 
+            // the full bit is taken a cycle early to keep the ready flop's input shallow, and it is
+            // still current when the bank writes, because the cycle before a write is its read
+            always @(posedge clk) begin
+                room <= early_ok;
+            end
+
+            // the pin register reloads before the count, so the last flag is kept from the grant
+            always @(posedge clk) begin
+                if (source_grant[k]) begin
+                    busy_last <= last;
+                end
+            end
+
             always @(posedge clk) begin
                 if (!rst) begin
                     if (insert_result[k] && early) begin
                         assert (insert_result_accept[k]) else $error("insert %0d refused after its early ready", k);
                     end
-                    if (valid && barrier_active && !barrier_last && !counted) begin
+                    if (ahead) begin
+                        assert (source_grant[k] && early_ok) else $error("insert %0d taken ahead without its read", k);
+                    end
+                    if (valid && !younger && barrier_active && !barrier_last && !counted) begin
                         assert (mine) else $error("insert %0d offered for tag %0d ahead of the barrier", k, tag);
                     end
                 end

@@ -314,24 +314,35 @@ then in the models.
 * With four allocation numbers, three two-line micro-ops ran out of
   numbers, and so did two micro-ops once eviction records held numbers too.
   Rule 9, and the numbers are counted over lanes, file entries and
-  eviction records.
+  eviction records. The ``+test=models`` run covers it as
+  ``allocation_numbers``, eight micro-ops of new, joined and evicted lines
+  queued behind a pair that waits for an ID.
 * The first pipeline model reopened the micro-op port when the last insert
   was taken at the pins, before it was counted. With both inserts of a
   scatter taken in one cycle, the second waited for the bank, and a gather
-  behind the scatter read the set first (rule 3).
+  behind the scatter read the set first (rule 3). The ``+test=models``
+  run covers it as ``order_two_inserts_last_first``, once more with A's
+  way at the insert limit so that A's insert waits for a retire.
 * The same model kept the insert port open after the last insert, and took
   the next scatter's insert before that scatter had reached its barrier
-  (rule 3: inserts are taken only for the barrier scatter).
+  (rule 3: inserts are taken only for the barrier scatter). The
+  ``+test=models`` run covers it as ``insert_after_last_insert``, in which
+  a younger scatter's insert is offered while an unmarked insert of the
+  barrier scatter still waits, and must not hold the gather between them.
 * A lane joined the entry that the group ahead of it was writing over at
   the same edge. That group's eviction reached M1 first and freed the ID
-  under the lane (rule 6).
+  under the lane (rule 6). The ``+test=models`` run covers it as
+  ``hot_line_eviction``.
 * With three IDs (one odd) a pair waited at M1 for the odd ID that its own
-  eviction record was to free (rule 8).
+  eviction record was to free (rule 8). The ``+test=models`` run covers
+  it as ``parity_exhaustion_recovery``.
 
 Directed tests
 --------------
 
 Each counterexample, and each variant above, becomes a directed test.
+They run in the ``+test=models`` run of the testbench, except
+``insert_limit``, which is the R2-4 case of the ``+test=ordering`` run.
 Lines A to E fall in one filter set (same bank and set bits, different
 partial tags). "Held back" means the testbench delays the transfer on its
 port as stated.
@@ -359,7 +370,8 @@ port as stated.
   are outstanding, S's included, so that one parity has no free ID and G's
   pair waits at M1 while the retire is written, and then returns them.
   Expected in every run: G completes, after the retire of A, and nothing
-  hangs.
+  hangs. The second set is one run, ``release_at_allocation``, within
+  ``parity_exhaustion_recovery``.
 
 ``hot_line_eviction`` (pipeline 3 and 9, message 2)
   Back-to-back gathers with the recent-line file full. Each has elements on

@@ -185,6 +185,10 @@ module vrp_tb;
   bit fill_hold = 0;
   int ins_hold_from = NEVER;
   int ret_hold_from = NEVER;
+  int ret_limit = NEVER;
+  bit ins_pair_swapped = 0;
+  bit ins_eager = 0;
+  bit fill_newest_first = 0;
   bit gen_stop = 0;
 
   // scenario waits and the end of the run
@@ -492,7 +496,7 @@ module vrp_tb;
           if (fill_jobs[j].due <= c)
             due_count++;
         if (due_count > 0) begin
-          pick = rng.below(due_count < 4 ? due_count : 4);
+          pick = fill_newest_first ? due_count - 1 : rng.below(due_count < 4 ? due_count : 4);
           foreach (fill_jobs[j])
             if (fill_jobs[j].due <= c) begin
               if (pick == 0) begin
@@ -564,10 +568,11 @@ module vrp_tb;
   endfunction
 
   function automatic void retire_step(int c);
-    if (ret_slot[0] == null && ret_slot[1] == null && retire_pending.size() > 0 &&
+    if (ret_slot[0] == null && ret_slot[1] == null && retire_pending.size() > 0 && retires_taken < ret_limit &&
         retire_eligible(retire_pending[0], c)) begin
       bit pair;
-      pair = retire_pending.size() > 1 && rng.percent(pair_pct) && retire_eligible(retire_pending[1], c);
+      pair = retire_pending.size() > 1 && retires_taken + 1 < ret_limit && rng.percent(pair_pct) &&
+             retire_eligible(retire_pending[1], c);
       if (pair) begin
         ret_slot[0] = retire_pending.pop_front();
         ret_slot[1] = retire_pending.pop_front();
@@ -611,12 +616,25 @@ module vrp_tb;
       bit pair;
       pair = insert_pending.size() > 1 && insert_pending[1].seq == insert_pending[0].seq &&
              rng.percent(pair_pct) && insert_eligible(insert_pending[1], c);
+      // a swapped pair puts the younger insert, often the last, on channel 0
       if (pair) begin
-        ins_slot[0] = insert_pending.pop_front();
-        ins_slot[1] = insert_pending.pop_front();
+        ins_slot[ins_pair_swapped ? 1 : 0] = insert_pending.pop_front();
+        ins_slot[ins_pair_swapped ? 0 : 1] = insert_pending.pop_front();
       end else
         ins_slot[rng.percent(25) ? 1 : 0] = insert_pending.pop_front();
     end
+
+    // An eager core offers the next insert on a free channel once the scatter on the other one
+    // has its marked last insert taken, even while an older insert still waits there.
+    if (ins_eager && insert_pending.size() > 0 && (ins_slot[0] == null) != (ins_slot[1] == null)) begin
+      vrp_scatter_line waiting;
+      vrp_scatter_line last;
+      waiting = ins_slot[0] == null ? ins_slot[1] : ins_slot[0];
+      last = order.scatter_entry(waiting.seq, waiting.owner.distinct[waiting.owner.distinct.size() - 1]);
+      if (last.insert_cycle >= 0 && insert_eligible(insert_pending[0], c))
+        ins_slot[ins_slot[0] == null ? 0 : 1] = insert_pending.pop_front();
+    end
+
     for (int k = 0; k < 2; k++) begin
       sct_ins_valid[k] = ins_slot[k] != null;
       sct_ins_line[58 * k +: 58] = '0;
@@ -1160,6 +1178,7 @@ module vrp_tb;
   endfunction
 
   `include "vrp_tb_cases.svh"
+  `include "vrp_tb_models.svh"
 
   initial begin
     void'($value$plusargs("test=%s", test_name));

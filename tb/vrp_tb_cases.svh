@@ -823,6 +823,7 @@
       "resets": case_resets();
       "csr": case_csr();
       "random": case_random();
+      "models": case_models();
       default: fail({"unknown test ", test_name});
     endcase
   endtask

@@ -52,7 +52,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort medium
+synthesize -effort medium -stages $out_dir/stages
 write_netlist $out_dir/synth.v
 
 report_results > $out_dir/synth_results.txt

@@ -8,14 +8,14 @@ needs is stated here once.
 Clocks and resets
 -----------------
 
-=============  =====  ==========  =================================================
-Port           Dir    Clock       Function
-=============  =====  ==========  =================================================
-``clk``        in                 core clock, 900 ps
-``rst_n``      in     async       core reset, active low
-``lite_clk``   in                 AXI4-Lite clock, 1,800 ps, ``clk`` divided by two
-``lite_rst_n`` in     async       AXI4-Lite reset, active low
-=============  =====  ==========  =================================================
+==============  ====  ==========  =================================================
+Port            Dir   Clock       Function
+==============  ====  ==========  =================================================
+``clk``         in                core clock, 900 ps
+``rst_n``       in    async       core reset, active low
+``lite_clk``    in                AXI4-Lite clock, 1,800 ps, ``clk`` divided by two
+``lite_rst_n``  in    async       AXI4-Lite reset, active low
+==============  ====  ==========  =================================================
 
 The rising edges of ``lite_clk`` coincide with every second rising edge of
 ``clk``. The core top must deliver the two clocks at the block's pins with at

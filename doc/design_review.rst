@@ -26,20 +26,23 @@ Serious findings
        runs at half rate.
      - C2 also compares lanes against the two slot lines written in the
        cycle before.
-     - open
+     - testbench streams run: unit-stride and stride-8 streams, no line
+       requested twice, 100% of LANES
    * - DR-2
      - A recent-line entry matched in C1 is overwritten before M1, so the
        lane takes the new line's ID, or the matched ID is freed and
        reallocated before the lane's reference is recorded.
      - Lanes carry an allocation number or miss ID, never an entry index.
        An evicted ID stays named until every earlier match has passed M1.
-     - open
+     - testbench streams run (hot eight-line set) and models run (hot line
+       eviction); pipeline model
    * - DR-3
      - Slot 0 always takes an even ID, so one-line micro-ops use half the
        table and one request channel.
      - The parity of each line is chosen from registered free counts; a
        pair takes one of each.
-     - open
+     - testbench streams run: one line a micro-op uses both channels;
+       sixteen-line micro-ops reach 256 outstanding
    * - DR-4
      - A younger scatter's insert to a line that an older scatter has
        pending makes a gather wait for a retire that needs the gather to
@@ -47,53 +50,59 @@ Serious findings
      - Insert and retire counts per way, tickets, scatter micro-ops as
        lookup barriers, inserts taken only after every older gather has
        looked up.
-     - open
+     - testbench ordering run (histogram loop); message model, order and
+       deadlock checks
    * - DR-5
      - The retire that a held gather waits for is written between the
        gather's lookup and its miss-table entry, so the release is missed.
      - A retire that reaches a ticket also releases lines in F2 and M1.
-     - open
+     - testbench ordering run (retires 0 to 3 cycles after the insert) and
+       models run (retire offsets -3 to +6); both models
    * - DR-6
      - Filter words in SRAM are not cleared by reset, so stale ways hold
        gathers forever after a core reset, scan or a start from all ones.
      - A 64-cycle zero sweep of all filter SRAMs after core reset, with the
        core ports not ready until it ends.
-     - open
+     - testbench resets run (core reset with pending scatters); gate
+       simulation from all ones is open
    * - DR-7
      - Sixteen scatter lines in one set: a fifth insert either stalls
        (deadlock) or is dropped (a later gather is not held).
      - Per-set overflow insert and retire counts in flops; a pending
        overflow holds every lookup to the set.
-     - open
+     - testbench ordering run (sixteen lines in one set); message model
    * - DR-8
      - Two lookups in one single-port bank take two cycles, so bank
        conflicts halve the gather rate.
      - Set-pending bits in flops: only sets with a pending scatter are read,
        so gather-only traffic never reads the filter SRAMs.
-     - open
+     - testbench streams run: bank-conflicting pairs at 100%, scatter rates
+       per bank and spread
    * - DR-9
      - The four 64x256 SRAMs do not fit in one column, and rotated they face
        their pins away from their logic.
      - Two columns of two, unrotated (R0 and MY), facing a shared channel in
        the south half of the west side.
-     - open
+     - floorplan check (make check-floorplan: orientations, pin edges toward
+       their logic) and the placed picture
    * - DR-10
      - Eight 64x28 SRAMs in a row along the north edge face sideways.
      - The filter banks are split, two per arm, each bank two columns of
        four facing its logic.
-     - open
+     - floorplan check and the placed picture; the south-east banks now face
+       west (trial placement record)
    * - DR-11
      - The SRAMs concentrate 66 mW, and with no stated feed points the drop
        can reach 3 to 13% against 3%.
      - Feed points on a 40 um pitch as 10 um squares on M9; filter split
        across the arms; M5 to M7 straps down to the SRAM supply pins.
-     - open
+     - open: sign-off drop analysis with the feed points
    * - DR-12
      - Every SRAM input needs 50 ps of hold. The B0 hold uncertainty adds
        about 2,000 buffers near the 3% limit, in crowded pin channels.
      - SRAM clocks hung about 50 ps ahead of their drivers; A0 repaired to
        B0's figures; 4% spread whitespace.
-     - open
+     - open: hold-buffer counts after the clock tree and the ECO
 
 Moderate findings
 -----------------
@@ -165,7 +174,7 @@ Second review
        no lookup and completes on X's fill before X retires.
      - Younger micro-ops wait ahead of C1 until the scatter's last insert is
        taken, and the recent-line file is then cleared, as evictions.
-     - open
+     - testbench ordering run (R2-1) and models run (gather behind scatter)
    * - R2-2
      - With a set's four ways pending, X1's insert of A goes to the
        overflow and gather G is held on it. A way frees, younger X2 inserts
@@ -174,22 +183,25 @@ Second review
      - While the overflow is pending, every insert that matches no way
        counts there, even with a way free; a way is freed when it drains; a
        matching way's ticket takes priority at lookup.
-     - open
+     - testbench ordering run (R2-2) and models run (overflow with a free
+       way)
    * - R2-3
      - A scatter micro-op with a zero element mask has no line to insert,
        yet as a barrier it waits for a last insert that never comes.
      - A scatter with a zero mask is no barrier and has no insert or retire.
-     - open
+     - testbench ordering run (R2-3)
    * - R2-4
      - The 32nd unretired scatter to one line wraps the 5-bit insert count
        to equal the retire count, and a gather to the line is not held.
      - An insert that would make 32 pending on its way or overflow waits,
        both channels counted together.
-     - open
+     - testbench ordering run (R2-4)
    * - R2-5
      - Paths between ``clk`` and ``lite_clk`` are repaired against zero skew
        at the pins; 30 ps of skew from OCV on the top's separate clock paths
        fails them on hold.
      - 50 ps more uncertainty on paths between the two clocks, in setup and
        hold, and 50 ps stated as the largest skew at the pins.
-     - open
+     - functional SDC (77 ps setup and 55 ps hold uncertainty between the
+       clocks), held by the early sign-off check; interface chapter states
+       the 50 ps

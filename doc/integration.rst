@@ -1,0 +1,72 @@
+Integration notes
+=================
+
+These notes are for the core top that instantiates ``vrp``. The ports and
+their behaviour are in the Interface chapter.
+
+Clocks
+------
+
+``lite_clk`` is ``clk`` divided by two at the core top. Its rising edges must
+coincide with every second rising edge of ``clk`` at the block's pins, within
+50 ps. The block times every path between the two clocks synchronously and
+allows exactly that skew (50 ps of extra setup and hold uncertainty on those
+paths), so a larger skew at the pins is not covered by its sign-off.
+
+In ``shift`` mode both clock pins carry the tester clock (10 ns) and
+``scan_en`` is 1. The block has 16 scan chains, ``scan_in[i]`` to
+``scan_out[i]``. Chain 15 holds the ``lite_clk`` flops, and the others the
+``clk`` flops, so no chain crosses clocks. The kit's scan flops have only an
+inverted output, so a chain inverts the data when it holds an odd number of
+flops; the flush test of the core top must allow for it.
+
+Resets
+------
+
+``rst_n`` and ``lite_rst_n`` are asynchronous and act through a two-flop
+synchronizer each. Assert ``rst_n`` only together with the core's L1D, load
+unit and L2 queue, which must not return a fill or a credit for a request
+made before the reset. After ``rst_n`` rises, the core ports stay not ready
+for the two synchronizer edges and the 64-cycle filter sweep. ``lite_rst_n``
+may be asserted alone at any time without disturbing traffic.
+
+Outline and pins
+----------------
+
+The block is an L: a 4:3 box with its north-east corner notched by 40% of
+the width and 45% of the height, which the core's data TLB takes. No cell,
+wire, pin or strap of the block lies in the notch. Signals use M1 to M7; M8
+and M9 carry only the power mesh.
+
+==================================  ==========================================
+Edge                                Ports
+==================================  ==========================================
+west                                index line
+south                               miss request, fill return, ``clk``, ``rst_n``, scan
+north, west of the notch            micro-op, scatter insert and retire
+east, below the notch               completion
+inner vertical edge of the notch    AXI4-Lite, ``lite_clk``, ``lite_rst_n``
+==================================  ==========================================
+
+Every port is driven or loaded at the block edge by one register through a
+buffer. The input and output budgets assumed for the neighbours are those
+of the Interface chapter's port tables; they count from the mean clock
+arrival at the block's port registers.
+
+Power
+-----
+
+The supply is taken from the core's bumps above the block on M9, each rail
+on a 40 um pitch, each feed a 10 um square. The static drop inside the block
+is held to 3% of the supply with the SRAMs at 1.5 mW per 64x28, 3 mW per
+128x64 or 64x64 and 6 mW per 64x256. That figure is the block's own share:
+the drop of the core's grid down to the bumps comes on top, so the core top
+must budget the sum.
+
+Configuration
+-------------
+
+After each core reset the block copies ``CREDITS`` from the AXI4-Lite
+registers. The count must not exceed the L2 queue's entries for each
+channel. A change of ``CREDITS`` takes effect only through ``CONTROL.apply``,
+which waits until the block is empty.

@@ -188,13 +188,13 @@ module vrp_tb;
   int ret_limit = NEVER;
   bit ins_pair_swapped = 0;
   bit ins_eager = 0;
+  int ins_channel = -1;
   bit fill_newest_first = 0;
   bit gen_stop = 0;
 
   // scenario waits and the end of the run
   int wait_deadline = NEVER;
   string wait_what = "";
-  bit quiet = 0;
   bit finish_request = 0;
 
   // program: index lines and micro-ops in program order
@@ -245,6 +245,7 @@ module vrp_tb;
   int fill_drops = 0;
   int inserts_taken = 0;
   int retires_taken = 0;
+  int line_unretired[line_t];
   int idx_lines_taken = 0;
 
   // rate window
@@ -303,6 +304,20 @@ module vrp_tb;
   logic [11:0] burst_address = '0;
   int burst_sent = 0;
   int burst_answered = 0;
+  int burst_order = 0;
+  int burst_hold = 0;
+  int burst_offer = 0;
+  int burst_response = -1;
+
+  // orders of a write's address and data
+  localparam int TOGETHER = 0;
+  localparam int ADDRESS_FIRST = 1;
+  localparam int DATA_FIRST = 2;
+
+  // write handshakes since the lite reset
+  int aw_count = 0;
+  int w_count = 0;
+  int b_count = 0;
 
   function automatic int popcount16(logic [15:0] value);
     int count;
@@ -360,6 +375,7 @@ module vrp_tb;
     fill_drops = 0;
     inserts_taken = 0;
     retires_taken = 0;
+    line_unretired.delete();
   endfunction
 
   function automatic void idle_core_inputs();
@@ -588,6 +604,8 @@ module vrp_tb;
     for (int k = 0; k < 2; k++)
       if (ret_slot[k] != null && sct_ret_ready[k] === 1'b1) begin
         ret_slot[k].retire_cycle = c;
+        if (line_unretired.exists(ret_slot[k].line))
+          line_unretired[ret_slot[k].line]--;
         if (trace)
           $display("%0d: retire ch%0d line %h", c, k, ret_slot[k].line);
         ret_slot[k] = null;
@@ -621,7 +639,7 @@ module vrp_tb;
         ins_slot[ins_pair_swapped ? 1 : 0] = insert_pending.pop_front();
         ins_slot[ins_pair_swapped ? 0 : 1] = insert_pending.pop_front();
       end else
-        ins_slot[rng.percent(25) ? 1 : 0] = insert_pending.pop_front();
+        ins_slot[ins_channel >= 0 ? ins_channel : rng.percent(25) ? 1 : 0] = insert_pending.pop_front();
     end
 
     // An eager core offers the next insert on a free channel once the scatter on the other one
@@ -651,6 +669,13 @@ module vrp_tb;
         vrp_uop owner;
         owner = ins_slot[k].owner;
         ins_slot[k].insert_cycle = c;
+        // the pending count of a line never exceeds that of the filter target that holds it
+        if (!line_unretired.exists(ins_slot[k].line))
+          line_unretired[ins_slot[k].line] = 0;
+        if (line_unretired[ins_slot[k].line] >= INSERT_LIMIT)
+          fail($sformatf("insert on channel %0d taken for line %h with %0d inserts not retired", k, ins_slot[k].line,
+                         line_unretired[ins_slot[k].line]));
+        line_unretired[ins_slot[k].line]++;
         if (trace)
           $display("%0d: insert ch%0d line %h tag %0d last %0d", c, k, ins_slot[k].line, ins_slot[k].owner.tag,
                    ins_slot[k].last);
@@ -796,21 +821,36 @@ module vrp_tb;
                     (axi_data & strobe_bits(axi_strobe) & reg_writable_bits(axi_address));
   endfunction
 
+  function automatic void count_writes();
+    if (axi_awvalid && axi_awready === 1'b1)
+      aw_count++;
+    if (axi_wvalid && axi_wready === 1'b1)
+      w_count++;
+    if (axi_bvalid === 1'b1 && axi_bready)
+      b_count++;
+  endfunction
+
   function automatic void burst_step(int l);
     if (axi_bvalid === 1'b1 && burst_answered >= burst_sent)
       fail("write response with no write waiting for it");
     axi_arvalid = 1'b0;
     axi_rready = 1'b0;
-    axi_awvalid = burst_sent < burst_data.size() && !aw_done;
-    axi_wvalid = burst_sent < burst_data.size() && !w_done;
+    axi_awvalid = burst_sent < burst_data.size() && !aw_done && l >= burst_offer + (burst_order == DATA_FIRST ? 3 : 0);
+    axi_wvalid = burst_sent < burst_data.size() && !w_done && l >= burst_offer + (burst_order == ADDRESS_FIRST ? 3 : 0);
     axi_awaddr = burst_address;
     axi_wdata = burst_sent < burst_data.size() ? burst_data[burst_sent] : '0;
     axi_wstrb = 4'hf;
-    axi_bready = rng.percent(axi_ready_pct);
+    if (burst_hold > 0) begin
+      if (axi_bvalid === 1'b1 && burst_response < 0)
+        burst_response = l;
+      axi_bready = axi_bvalid === 1'b1 && l >= burst_response + burst_hold;
+    end else
+      axi_bready = rng.percent(axi_ready_pct);
     if (axi_bvalid === 1'b1 && axi_bready) begin
       if (axi_bresp !== RESP_OKAY)
         fail($sformatf("write %0d of a burst answered %b", burst_answered, axi_bresp));
       burst_answered++;
+      burst_response = -1;
     end
     if (axi_awvalid && axi_awready === 1'b1)
       aw_done = 1;
@@ -820,6 +860,7 @@ module vrp_tb;
       aw_done = 0;
       w_done = 0;
       burst_sent++;
+      burst_offer = l + 1;
     end
     if (l - axi_start > 400) begin
       fail($sformatf("burst of writes to %h: %0d of %0d answered", burst_address, burst_answered, burst_data.size()));
@@ -857,10 +898,19 @@ module vrp_tb;
       end
       b_pending = 0;
       r_pending = 0;
+      aw_count = 0;
+      w_count = 0;
+      b_count = 0;
       return;
     end
     if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
       fail("AXI4-Lite valid or ready unknown after reset");
+
+    // each write ready stays low from its handshake until the response is taken
+    if (aw_count > b_count && axi_awready === 1'b1)
+      fail("axi_awready high before the last write's response was taken");
+    if (w_count > b_count && axi_wready === 1'b1)
+      fail("axi_wready high before the last write's response was taken");
 
     if (b_pending && (axi_bvalid !== 1'b1 || axi_bresp !== b_held_resp))
       fail("write response dropped or changed before it was taken");
@@ -868,6 +918,7 @@ module vrp_tb;
       fail("read data dropped or changed before it was taken");
     if (burst_active) begin
       burst_step(l);
+      count_writes();
       return;
     end
     if (axi_bvalid === 1'b1 && !(axi_phase == AXI_RESPONSE && axi_is_write))
@@ -930,6 +981,7 @@ module vrp_tb;
       axi_result_ready = 1;
     end
 
+    count_writes();
     b_pending = axi_bvalid === 1'b1 && !axi_bready;
     r_pending = axi_rvalid === 1'b1 && !axi_rready;
     b_held_resp = axi_bresp;
@@ -941,7 +993,6 @@ module vrp_tb;
     core_step();
     if (lite_clk)
       lite_step();
-    quiet = traffic_quiet();
     if (cyc > watchdog_cycles)
       fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
     if (cyc > wait_deadline) begin
@@ -973,6 +1024,8 @@ module vrp_tb;
     head = open_head();
     if (head != null)
       fail($sformatf("micro-op tag %0d never completed (remaining %h)", head.tag, head.remaining));
+    else if (finish_request && !traffic_quiet())
+      fail("run ended with stimulus or fills still in flight");
     $display("bench: %0d cycles, %0d micro-ops, %0d requests, %0d fill drops, peak %0d outstanding",
              cyc, uops_taken, requests_seen, fill_drops, outstanding_peak);
     if (errors == 0)
@@ -1014,7 +1067,7 @@ module vrp_tb;
 
   task automatic drain(string what, int limit = 4000);
     arm({what, ": traffic did not drain"}, limit);
-    while (!quiet)
+    while (!traffic_quiet())
       @(step_done);
     disarm();
     cycles(4);
@@ -1059,6 +1112,8 @@ module vrp_tb;
     aw_done = 0;
     w_done = 0;
     axi_start = lite_cyc;
+    burst_offer = lite_cyc;
+    burst_response = -1;
     burst_active = 1;
     while (burst_active)
       @(step_done);

@@ -2,6 +2,9 @@
   localparam int GEN_STREAM = 1;
   localparam int GEN_MIX = 2;
 
+  // lines 256 apart share a filter bank and set
+  localparam logic [31:0] SET_STRIDE = 32'd16384;
+
   int gen_kind = 0;
   bit gen_busy = 0;
   int gen_count = 0;
@@ -183,6 +186,27 @@
     pair_pct = 50;
   endtask
 
+  // Each lane sums the base and index to exactly a line boundary, then to one byte short of it.
+  // Lanes are two lines apart, so a carry lost or added lands on a line that nothing requests.
+  task automatic carry_sweep(string label, logic [31:0] start);
+    line_requests.delete();
+    for (int low = 0; low < 64; low++)
+      for (int under = 0; under < 2; under++) begin
+        logic [511:0] data;
+        logic [63:0] base;
+        base = REGION + 64'(start) + 64'(4096 * (2 * low + under)) + 64'(low);
+        for (int i = 0; i < 16; i++)
+          data[32 * i +: 32] = 32'(64 - low - under + 128 * i);
+        stimulus.add_line(data);
+        void'(stimulus.add_uop(0, 2'd2, 2'd0, 16'hffff, base, 1));
+      end
+    drain(label);
+    foreach (line_requests[line])
+      if (line_requests[line] > 1)
+        fail($sformatf("%s: line %h requested %0d times", label, line, line_requests[line]));
+    $display("%s: %0d lines requested", label, line_requests.size());
+  endtask
+
   task automatic case_streams();
     fill_lat_min = 24;
     fill_lat_max = 24;
@@ -192,7 +216,10 @@
     checked_stream("DR-1 stride-8 stream", STRIDE_8, 500, 32'h0020_0000, 1);
     checked_stream("DR-8 bank-conflicting line pairs", BANK_PAIRS, 500, 32'h0040_0000, 1);
     scatter_rate("DR-8 scatter lines spread over the four banks", 32'h0050_0000, 1, 2.0 / 3.0, 1.0);
-    scatter_rate("DR-8 scatter lines in one bank", 32'h0060_0000, 4, 0.5, 0.5);
+    for (int bank = 0; bank < 4; bank++)
+      scatter_rate($sformatf("DR-8 scatter lines in bank %0d", bank), 32'h0060_0000 + 32'(bank) * 32'h0001_0040, 4,
+                   0.5, 0.5);
+    carry_sweep("unaligned bases, every lane at a line boundary", 32'h0070_0000);
 
     // lanes that matched a recent-line entry keep the ID while the entry is replaced
     fill_lat_min = 4;
@@ -428,6 +455,116 @@
     drain("alias");
   endtask
 
+  // four scatter lines fill the ways of one set, so a fifth line finds no way and no pending overflow
+  task automatic case_four_ways();
+    $display("four scatter lines in one set of each bank, then gathers to that set");
+    for (int bank = 0; bank < 4; bank++) begin
+      vrp_uop scatter;
+      vrp_uop other;
+      vrp_uop gathers[4];
+      logic [31:0] offsets[16];
+      logic [31:0] line_offset;
+      string what;
+      int held;
+      what = $sformatf("four ways of bank %0d", bank);
+      line_offset = 32'h0d00_0000 + 32'(64 * (4 * (8 + bank) + bank));
+      read_held(held);
+      for (int i = 0; i < 16; i++)
+        offsets[i] = line_offset + SET_STRIDE * 32'(i % 4) + 32'(4 * i);
+      scatter = stimulus.add_offsets(1, offsets, 16'hffff, 1);
+      ret_hold_from = scatter.seq;
+      other = stimulus.add_one_line(0, line_offset + 4 * SET_STRIDE);
+      for (int w = 0; w < 4; w++)
+        gathers[w] = stimulus.add_one_line(0, line_offset + SET_STRIDE * 32'(w));
+      wait_done(other, {what, ": gather to a fifth line of the set"}, 600);
+      wait_taken(gathers[3], what);
+      cycles(100);
+      foreach (gathers[w])
+        if (gathers[w].done)
+          fail($sformatf("%s: gather to way line %0d completed before the scatter retired", what, w));
+      expect_held(held, 4, what);
+      ret_hold_from = NEVER;
+      drain(what);
+    end
+  endtask
+
+  task automatic case_insert_pair_order();
+    $display("two inserts to one bank offered in one cycle, to two sets and to one set");
+    pair_pct = 100;
+    for (int bank = 0; bank < 4; bank++)
+      for (int same = 0; same < 2; same++) begin
+        vrp_uop scatter;
+        vrp_scatter_line first;
+        vrp_scatter_line second;
+        logic [31:0] offsets[16];
+        logic [31:0] line_offset;
+        line_offset = 32'h0e00_0000 + 32'(64 * (4 * (16 + 2 * bank + same) + bank));
+        for (int i = 0; i < 16; i++)
+          offsets[i] = line_offset + (i < 8 ? 32'(4 * i) : (same ? SET_STRIDE : 32'd256) + 32'(4 * (i - 8)));
+        scatter = stimulus.add_offsets(1, offsets, 16'hffff, 1);
+        wait_inserts(scatter, "insert pair");
+        first = order.scatter_entry(scatter.seq, scatter.distinct[0]);
+        second = order.scatter_entry(scatter.seq, scatter.distinct[1]);
+        if (first.insert_cycle >= second.insert_cycle)
+          fail($sformatf("inserts to bank %0d offered together: channel 1 taken at %0d, channel 0 at %0d", bank,
+                         second.insert_cycle, first.insert_cycle));
+        drain("insert pair");
+      end
+    pair_pct = 50;
+  endtask
+
+  // While the 32nd insert to a line waits, retires to other lines of its set unblock it, each
+  // followed by a retire to another set of the bank.
+  task automatic limit_in_bank(int bank, int channel, logic [31:0] start);
+    vrp_uop older;
+    vrp_uop scatters[INSERT_LIMIT];
+    vrp_uop extra;
+    vrp_uop gather;
+    vrp_scatter_line last_retire;
+    logic [31:0] offsets[16];
+    logic [31:0] line_offset;
+    string what;
+    int held;
+    what = $sformatf("R2-4 bank %0d channel %0d", bank, channel);
+    line_offset = start + 32'(64 * (4 * 20 + bank));
+    read_held(held);
+    pair_pct = 100;
+    ins_channel = channel;
+    for (int i = 0; i < 16; i++)
+      offsets[i] = line_offset;
+    for (int j = 0; j < 3; j++) begin
+      offsets[2 * j] = line_offset + SET_STRIDE * 32'(j + 1) + 32'(8 * j);
+      offsets[2 * j + 1] = line_offset + 32'(256 * (j + 1)) + 32'(8 * j + 4);
+    end
+    older = stimulus.add_offsets(1, offsets, 16'h003f, 1);
+    for (int n = 0; n < INSERT_LIMIT; n++)
+      scatters[n] = stimulus.add_one_line(1, line_offset, 16'h0001 << (n % 16));
+    extra = stimulus.add_one_line(1, line_offset, 16'h0001);
+    gather = stimulus.add_one_line(0, line_offset);
+    ret_hold_from = older.seq;
+    wait_inserts(scatters[INSERT_LIMIT - 1], what, 4000);
+    cycles(40);
+    if (extra.inserts_taken != 0)
+      fail($sformatf("%s: a 32nd unretired insert to one line was taken", what));
+
+    ret_hold_from = scatters[0].seq;
+    last_retire = order.scatter_entry(older.seq, older.distinct[older.distinct.size() - 1]);
+    arm({what, ": the older scatter did not retire"}, 400);
+    while (last_retire.retire_cycle < 0)
+      @(step_done);
+    disarm();
+    cycles(30);
+    if (extra.inserts_taken != 0)
+      fail($sformatf("%s: the 32nd insert was taken after retires to other lines", what));
+
+    ret_hold_from = NEVER;
+    wait_inserts(extra, what, 600);
+    drain(what, 6000);
+    expect_held(held, 1, what);
+    ins_channel = -1;
+    pair_pct = 50;
+  endtask
+
   task automatic case_ordering();
     case_scatter_then_gather();
     case_histogram();
@@ -437,6 +574,11 @@
     case_zero_mask();
     case_insert_limit();
     case_alias();
+    case_four_ways();
+    case_insert_pair_order();
+    for (int bank = 0; bank < 4; bank++)
+      for (int channel = 0; channel < 2; channel++)
+        limit_in_bank(bank, channel, 32'h0f00_0000 + 32'(2 * bank + channel) * 32'h0010_0000);
     check_counters("ordering", 0);
   endtask
 
@@ -737,6 +879,18 @@
     write_burst(REG_CREDITS, '{32'h0000_0101, 32'h0000_0202, 32'h0000_0303, 32'h0000_0404, 32'h0000_0a0b});
     axi_ready_pct = 100;
     expect_reg(REG_CREDITS, 32'h0000_0a0b, "CREDITS after a burst of writes");
+
+    // each response waits five cycles while the next write is offered, address and data in every order
+    burst_hold = 5;
+    for (int offer = TOGETHER; offer <= DATA_FIRST; offer++) begin
+      logic [31:0] values[$];
+      burst_order = offer;
+      values = '{32'h0000_0102 + 32'(offer), 32'h0000_0d0c - 32'(offer), 32'h0000_0605 + 32'(offer << 8)};
+      write_burst(REG_CREDITS, values);
+      expect_reg(REG_CREDITS, values[2], $sformatf("CREDITS after writes behind waiting responses, order %0d", offer));
+    end
+    burst_hold = 0;
+    burst_order = TOGETHER;
 
     // apply with the unit empty, then use exactly the new credits
     apply_credits(32'h0000_0203, "apply 3 and 2");

@@ -1,6 +1,5 @@
   // scenarios of the protocol models' counterexamples and broken variants
   localparam int RECENT_ENTRIES = 8;
-  localparam logic [31:0] SET_STRIDE = 32'd16384;
 
   // Recent-line file as the ports define it: the last eight lines allocated, emptied by a barrier.
   // Lanes of a beat are compared with the file as it stood before the beat.

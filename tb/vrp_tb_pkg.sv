@@ -149,7 +149,7 @@ package vrp_tb_pkg;
       bases[2] = REGION + 64'h88;
       bases[3] = REGION + 64'h40_0000;
       width = rng.percent(narrow_pct) ? 2'(rng.below(2)) : 2'(rng.below(4));
-      base = bases[rng.below(4)];
+      base = bases[rng.below(4)] + 64'(rng.below(64));
       bits = width_bits(width);
       for (int p = 0; p < 512 / bits; p++) begin
         logic [63:0] value;

@@ -49,3 +49,5 @@ area without the SRAMs.
      - not run
      - 136,846 placed (6,630 taps)
      - see record
+
+Testbench and mutant runs are recorded in `mutants.rst <mutants.rst>`_.

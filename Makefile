@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/sim.mk
 include tools/equiv.mk
+include tools/dft.mk
 include model/model.mk
 
 SIGNOFF_OUT = build/signoff
@@ -19,7 +20,8 @@ function:
 # the flow checks run beside the function checks (make -j2 ci)
 ci: function flow-checks
 
-flow-checks: early check-floorplan check-floorplan-fault equivalence equivalence-fault
+flow-checks: early check-floorplan check-floorplan-fault equivalence equivalence-fault \
+             scan-flush scan-flush-fault xcheck xcheck-fault
 
 signoff:
 	signoff run signoff/vrp.toml -j $(FLOW_THREADS)

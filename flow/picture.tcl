@@ -17,5 +17,6 @@ gui::set_display_controls "Nets/*" visible false
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
-save_image -area $area -width 1600 [file normalize $build/reports/$stage.png]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -area $area -width $width [file normalize $build/reports/$stage.png]
 exit

@@ -49,5 +49,35 @@ area without the SRAMs.
      - not run
      - 136,846 placed (6,630 taps)
      - see record
+   * - `clock tree, SRAM clocks on the nearest net <clock_tree.rst>`_
+     - 7e8dd61, working tree
+     - clock tree
+     - 0
+     - 0
+     - -7.3
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - `first route <first_route.rst>`_
+     - 7e8dd61, working tree
+     - detailed route
+     - 0 (global routes)
+     - 0
+     - +5.0 (global routes)
+     - 0
+     - 494, and 216 at the notch
+     - not recorded
+     - not recorded
+   * - `route with M5 kept off the register file pins <first_route.rst>`_
+     - bbc5400, working tree
+     - final, extracted
+     - 0 (worst +14.3)
+     - 0
+     - +5.4
+     - 0
+     - 0, and 216 at the notch
+     - 142,101, and 6,630 taps
+     - 18,895
 
 Testbench and mutant runs are recorded in `mutants.rst <mutants.rst>`_.

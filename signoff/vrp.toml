@@ -2,10 +2,13 @@ include = "signoff/vrp.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "lite_clk"]]
 
+[vars]
+build = "build/vrp"                 # another build folder: -D build=FOLDER
+
 [files]
-synth = "build/vrp/synth.v"
-def = "build/vrp/6_final.def"
-gds = "build/vrp/6_final.gds"
+synth = "$build/synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -26,9 +26,9 @@ flow-checks: early check-floorplan check-floorplan-fault equivalence equivalence
 signoff:
 	signoff run signoff/vrp.toml -j $(FLOW_THREADS)
 
-# the small picture in the README, from the placed layout
-doc-picture: picture
-	magick $(REPORT_DIR)/3_place.png -resize 800x -colors 64 doc/layout_place.png
+# the small picture in the README, from the final layout
+doc-picture: final
+	magick $(REPORT_DIR)/6_final.png -resize 800x -colors 64 doc/layout_final.png
 
 clean:
 	rm -rf build/vrp build/signoff build/bench

@@ -22,7 +22,8 @@ budget $lite 4000 {scan_in[15] scan_out[15]}
 budget $core 4000 {idx_* uop_* sct_* fill_* miss_* cmp_*}
 budget $lite 4000 {axi_*}
 
-# The reset pins are held by the tester and reach the synchronizers only through data
-# pins that scan_en deselects.
-budget $core 4000 {rst_n}
-budget $lite 4000 {lite_rst_n}
+# The reset pins are held by the tester and reach the first stage of their synchronizer
+# only through a data pin that scan_en deselects. They are bounded as in functional mode,
+# with no hold check, because that pin captures nothing during a shift.
+set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}]
+set_false_path -hold -from [get_ports {rst_n lite_rst_n}]

@@ -1,6 +1,7 @@
 include = "signoff/vrp.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "lite_clk"]]
+patience = 10                       # the port audit alone takes one to two hours at this size
 
 [vars]
 build = "build/vrp"                 # another build folder: -D build=FOLDER
@@ -48,11 +49,82 @@ from = ["rst_n", "lite_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "lite_rst_n"]
-modes = ["shift"]
-reason = "in shift mode scan_en selects the scan input of every synchronizer flop, so the reset pins reach no register"
+[[allow]]
+what = "unread_input"
+names = [
+    "uop_data[92]", "uop_data[93]", "uop_data[94]", "uop_data[95]", "uop_data[96]", "uop_data[97]",
+    "uop_data[98]", "uop_data[99]", "uop_data[100]", "uop_data[101]", "uop_data[102]",
+    "uop_data[103]", "uop_data[104]", "uop_data[105]", "uop_data[106]", "uop_data[107]",
+    "uop_data[108]", "uop_data[109]", "uop_data[110]", "uop_data[111]", "uop_data[112]",
+    "uop_data[113]", "uop_data[114]", "uop_data[115]", "uop_data[116]", "uop_data[117]",
+    "uop_data[118]", "uop_data[119]", "uop_data[120]", "uop_data[121]", "uop_data[122]",
+    "uop_data[123]", "uop_data[124]", "uop_data[125]", "uop_data[126]", "uop_data[127]",
+    "uop_data[128]", "uop_data[129]", "uop_data[130]", "uop_data[131]", "uop_data[132]",
+    "uop_data[133]", "uop_data[134]", "uop_data[135]", "uop_data[136]", "uop_data[137]",
+    "uop_data[138]", "uop_data[139]", "uop_data[140]", "uop_data[141]", "uop_data[142]",
+    "uop_data[143]", "uop_data[144]", "uop_data[145]", "uop_data[146]", "uop_data[147]",
+    "uop_data[148]", "uop_data[149]", "uop_data[150]", "uop_data[151]", "uop_data[152]",
+    "uop_data[153]", "uop_data[154]", "uop_data[155]", "uop_data[156]", "uop_data[157]",
+    "uop_data[158]", "uop_data[159]"
+]
+reason = "micro-op bits 159:92 are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "sct_ins_line[25]", "sct_ins_line[26]", "sct_ins_line[27]", "sct_ins_line[28]",
+    "sct_ins_line[29]", "sct_ins_line[30]", "sct_ins_line[31]", "sct_ins_line[32]",
+    "sct_ins_line[33]", "sct_ins_line[34]", "sct_ins_line[35]", "sct_ins_line[36]",
+    "sct_ins_line[37]", "sct_ins_line[38]", "sct_ins_line[39]", "sct_ins_line[40]",
+    "sct_ins_line[41]", "sct_ins_line[42]", "sct_ins_line[43]", "sct_ins_line[44]",
+    "sct_ins_line[45]", "sct_ins_line[46]", "sct_ins_line[47]", "sct_ins_line[48]",
+    "sct_ins_line[49]", "sct_ins_line[50]", "sct_ins_line[51]", "sct_ins_line[52]",
+    "sct_ins_line[53]", "sct_ins_line[54]", "sct_ins_line[55]", "sct_ins_line[56]",
+    "sct_ins_line[57]", "sct_ins_line[83]", "sct_ins_line[84]", "sct_ins_line[85]",
+    "sct_ins_line[86]", "sct_ins_line[87]", "sct_ins_line[88]", "sct_ins_line[89]",
+    "sct_ins_line[90]", "sct_ins_line[91]", "sct_ins_line[92]", "sct_ins_line[93]",
+    "sct_ins_line[94]", "sct_ins_line[95]", "sct_ins_line[96]", "sct_ins_line[97]",
+    "sct_ins_line[98]", "sct_ins_line[99]", "sct_ins_line[100]", "sct_ins_line[101]",
+    "sct_ins_line[102]", "sct_ins_line[103]", "sct_ins_line[104]", "sct_ins_line[105]",
+    "sct_ins_line[106]", "sct_ins_line[107]", "sct_ins_line[108]", "sct_ins_line[109]",
+    "sct_ins_line[110]", "sct_ins_line[111]", "sct_ins_line[112]", "sct_ins_line[113]",
+    "sct_ins_line[114]", "sct_ins_line[115]", "sct_ret_line[25]", "sct_ret_line[26]",
+    "sct_ret_line[27]", "sct_ret_line[28]", "sct_ret_line[29]", "sct_ret_line[30]",
+    "sct_ret_line[31]", "sct_ret_line[32]", "sct_ret_line[33]", "sct_ret_line[34]",
+    "sct_ret_line[35]", "sct_ret_line[36]", "sct_ret_line[37]", "sct_ret_line[38]",
+    "sct_ret_line[39]", "sct_ret_line[40]", "sct_ret_line[41]", "sct_ret_line[42]",
+    "sct_ret_line[43]", "sct_ret_line[44]", "sct_ret_line[45]", "sct_ret_line[46]",
+    "sct_ret_line[47]", "sct_ret_line[48]", "sct_ret_line[49]", "sct_ret_line[50]",
+    "sct_ret_line[51]", "sct_ret_line[52]", "sct_ret_line[53]", "sct_ret_line[54]",
+    "sct_ret_line[55]", "sct_ret_line[56]", "sct_ret_line[57]", "sct_ret_line[83]",
+    "sct_ret_line[84]", "sct_ret_line[85]", "sct_ret_line[86]", "sct_ret_line[87]",
+    "sct_ret_line[88]", "sct_ret_line[89]", "sct_ret_line[90]", "sct_ret_line[91]",
+    "sct_ret_line[92]", "sct_ret_line[93]", "sct_ret_line[94]", "sct_ret_line[95]",
+    "sct_ret_line[96]", "sct_ret_line[97]", "sct_ret_line[98]", "sct_ret_line[99]",
+    "sct_ret_line[100]", "sct_ret_line[101]", "sct_ret_line[102]", "sct_ret_line[103]",
+    "sct_ret_line[104]", "sct_ret_line[105]", "sct_ret_line[106]", "sct_ret_line[107]",
+    "sct_ret_line[108]", "sct_ret_line[109]", "sct_ret_line[110]", "sct_ret_line[111]",
+    "sct_ret_line[112]", "sct_ret_line[113]", "sct_ret_line[114]", "sct_ret_line[115]"
+]
+reason = "the filter keeps of each scatter line only its bank, set and 17-bit partial tag, bits 24:0"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"
+]
+reason = "the two low address bits are ignored for every register"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[13]", "axi_wdata[14]",
+    "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]",
+    "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]",
+    "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]",
+    "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"
+]
+reason = "no register has writable bits there: CREDITS [4:0] and [12:8], CONTROL [0]"
 
 [[inserted]]
 hold = { scan_en = 0 }

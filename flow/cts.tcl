@@ -7,6 +7,10 @@ stage_settings
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# a buffer at every port, so that no port meets logic directly
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+detailed_placement
+
 # SRAM clock pins off the clock while the trees are built
 # The tree builder would put them on a macro tree of their own, far ahead of the registers
 # that feed them. They are hung on the register tree afterwards.
@@ -17,7 +21,7 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
-            lappend memory_clocks [list $iterm [[$iterm getNet] getName]]
+            lappend memory_clocks $iterm
             $iterm disconnect
         }
     }
@@ -31,7 +35,6 @@ puts "cts: [llength $memory_clocks] SRAM clock pins taken off the clock"
 set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L -max_slew 75 -max_skew 30
 estimate_parasitics -placement
-report_clock_latency -digits 1
 
 # SRAM clocks about 50 ps ahead of their registers
 # Each SRAM clock pin is driven by a buffer of its own beside it, fed by a small buffer
@@ -44,7 +47,7 @@ report_clock_latency -digits 1
 set memory_lead 50.0
 set hang_buffer BUFx12f_ASAP7_75t_L
 set tap_buffer BUFx4f_ASAP7_75t_L
-set hang_delay 45.0
+set pair_delay 45.0
 
 proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -68,7 +71,8 @@ proc tree_taps {net level} {
 }
 
 # The tap that best meets an arrival among those within 40 um of a place (the nearest
-# five where fewer lie that close), so that the wire between the two buffers stays short.
+# five where fewer lie that close), so that the wire between the two buffers stays short;
+# within 80 or 120 um where none of those comes within 10 ps.
 proc tap_at {taps arrival x y} {
     set near {}
     foreach tap $taps {
@@ -76,18 +80,22 @@ proc tap_at {taps arrival x y} {
         lappend near [list [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}] $tap]
     }
     set near [lsort -real -index 0 $near]
-    set reach [expr {max(40.0, [lindex $near 4 0])}]
-    set best ""
-    set best_cost 1e12
-    foreach entry $near {
-        lassign $entry distance tap
-        if {$distance > $reach} {
-            break
+    foreach reach [list [expr {max(40.0, [lindex $near 4 0])}] 80.0 120.0] {
+        set best ""
+        set best_cost 1e12
+        foreach entry $near {
+            lassign $entry distance tap
+            if {$distance > $reach} {
+                break
+            }
+            set cost [expr {abs([lindex $tap 1] - $arrival)}]
+            if {$cost < $best_cost} {
+                set best $tap
+                set best_cost $cost
+            }
         }
-        set cost [expr {abs([lindex $tap 1] - $arrival)}]
-        if {$cost < $best_cost} {
-            set best $tap
-            set best_cost $cost
+        if {$best_cost <= 10.0} {
+            break
         }
     }
     return $best
@@ -104,8 +112,7 @@ foreach pin $register_pins {
 }
 set hung {}
 set index 0
-foreach entry $memory_clocks {
-    lassign $entry iterm
+foreach iterm $memory_clocks {
     set inst [$iterm getInst]
     set pin_name [[$iterm getMTerm] getName]
     set related {}
@@ -118,7 +125,7 @@ foreach entry $memory_clocks {
     set feeding [lmap pin [feeding_clock_pins $related] { get_full_name $pin }]
     set feeding_mean [mean [lmap pin $feeding { dict get $arrivals $pin }]]
     lassign [centre [$iterm getBBox]] x y
-    set tap [tap_at $taps [expr {$feeding_mean - $memory_lead - $hang_delay}] $x $y]
+    set tap [tap_at $taps [expr {$feeding_mean - $memory_lead - $pair_delay}] $x $y]
 
     # beside the pin, on the macro's pin edge
     set macro_box [$inst getBBox]
@@ -232,7 +239,7 @@ foreach entry $hung lead [measure_leads] {
 # lite_clk root padded to meet clk at the crossing registers
 # lite_clk has a small tree, so its registers are clocked far ahead of the clk registers
 # they exchange data with, and every crossing bit would need hold buffers. Buffers at its
-# root bring the two within a few ps at the slow corner.
+# root bring the two together at the crossing registers.
 set pad_buffer BUFx4f_ASAP7_75t_L
 set lite_box [[$block findBTerm lite_clk] getBBox]
 set lite_pins [register_clock_pins lite_clk]

@@ -30,13 +30,16 @@ port registers 45.5 ps from the mean against a 45 ps bar).
 
 The stage now drives each SRAM clock pin from a BUFx12f beside it, fed by a
 BUFx4f that sits at the input of a tree buffer and shares its net, so the
-tree sees one small input per SRAM pin. Taps lie within 40 um of the pin.
-Each pin is measured against its feeding registers in up to six rounds and
-moved to an earlier or later tap by its miss, then returned to the best tap
-it met. A pin that stays more than 8 ps off gets a smaller driver or a
-larger tap buffer. The trees, the SRAM buffers and the ``lite_clk`` pad are
-then held with ``set_dont_touch``, so that the repairs keep them as
-measured.
+tree sees one small input per SRAM pin. Taps lie within 40 um of the pin,
+or within 80 or 120 um where no nearer one comes within 10 ps of the
+wanted arrival; the BUFx4f drives the wire between the two. Each pin is
+measured against its feeding registers in up to six rounds and moved to an
+earlier or later tap by its miss, then returned to the best tap it met. A
+pin that stays more than 8 ps off gets a smaller driver or a larger tap
+buffer. The trees, the SRAM buffers and the ``lite_clk`` pad are then held
+with ``set_dont_touch``, so that the repairs keep them as measured. Before
+the wider reach, the four element-map SRAMs at the east edge found no early
+enough tap and ran up to 32 ps behind their registers.
 
 ``lite_clk`` pad
 ----------------
@@ -57,20 +60,19 @@ placement.
 ==========================================  ===============  ===============================
 Figure                                      First attempt    Final (slow / fast)
 ==========================================  ===============  ===============================
-``clk`` insertion, mean                     257 / 161 ps     273 / 171 ps
-``clk`` skew over all registers             35 / 25 ps       28 / 25 ps
-``clk`` port registers, farthest from mean  15 / 10 ps       17 / 15 ps (bar 45)
-``lite_clk`` insertion, mean                268 / 154 ps     289 / 167 ps
-``lite_clk`` skew                           0.7 / 0.8 ps     1.0 / 1.7 ps
-``clk`` minus ``lite_clk`` at crossings     -15 to 10 ps     -18 to -16 / 5 to 7 ps (bar 30)
-SRAM clock lead over feeding registers      -27 to 2 ps      22 to 71, mean 43 / 13 to 50 ps
-Hold buffers                                5,288            8,555 (559 um2, 3.0% of cells)
-Worst hold slack (5 ps uncertainty)         -7.3 ps          +5.4 ps
+``clk`` insertion, mean                     257 / 161 ps     286 / 175 ps
+``clk`` skew over all registers             35 / 25 ps       31 / 22 ps
+``clk`` port registers, farthest from mean  15 / 10 ps       17 / 12 ps (bar 45)
+``lite_clk`` insertion, mean                268 / 154 ps     289 / 168 ps
+``lite_clk`` skew                           0.7 / 0.8 ps     0.9 / 1.6 ps
+``clk`` minus ``lite_clk`` at crossings     -15 to 10 ps     -9 to -7 / 3 to 6 ps (bar 30)
+SRAM clock lead over feeding registers      -27 to 2 ps      37 to 58, mean 49 / 23 to 37 ps
+Hold buffers                                5,288            6,542 (415 um2, 2.2% of cells)
+Worst hold slack (5 ps uncertainty)         -7.3 ps          +5.9 ps
 ==========================================  ===============  ===============================
 
-The leads come in steps of a tree level, so they spread around 50 ps at
-the slow corner, and they shrink to about 60% at the fast corner, where the
-SRAMs' 50 ps hold time stays fixed. Hold repair covers the rest with a
+The leads shrink to about 65% at the fast corner, where the SRAMs' 50 ps
+hold time stays fixed. Hold repair covers the rest with a
 5 ps margin on top of the SDC's 5 ps, for the B0 stepping's 10 ps.
 
 Not checked here: clock slew at the typical corner (sign-off's 60 ps bar),

@@ -70,7 +70,7 @@ area without the SRAMs.
      - not recorded
      - not recorded
    * - `route with M5 kept off the register file pins <first_route.rst>`_
-     - bbc5400, working tree
+     - 50f1995
      - final, extracted
      - 0 (worst +14.3)
      - 0
@@ -79,5 +79,25 @@ area without the SRAMs.
      - 0, and 216 at the notch
      - 142,101, and 6,630 taps
      - 18,895
+   * - `first whole sign-off run <signoff_first.rst>`_
+     - 9431633
+     - sign-off, FAIL
+     - +21.8 (sign-off, SS)
+     - 0
+     - +4.9 func (FF), -43.1 shift (SS)
+     - 0
+     - 0 router, 0 DRC
+     - 142,101, and 6,630 taps
+     - 18,895
+   * - `port buffers, SRAM taps within 120 um <signoff_first.rst>`_
+     - 50f1995
+     - final, extracted
+     - 0 (worst +12.0)
+     - 0
+     - +5.9
+     - 0
+     - 0, and 216 at the notch
+     - 140,946, and 6,630 taps
+     - 18,847
 
 Testbench and mutant runs are recorded in `mutants.rst <mutants.rst>`_.

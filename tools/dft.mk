@@ -1,6 +1,6 @@
 # scan flush and four-state reset check on the netlist of a layout stage
 SIMULATOR ?= poppy
-DFT_STAGE ?= 3_place
+DFT_STAGE ?= 6_final
 DFT_THREADS ?= 4
 DFT_DIR ?= build/dft
 DFT_PINNED = taskset -c 0-$$(($(DFT_THREADS) - 1))

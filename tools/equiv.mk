@@ -1,6 +1,6 @@
 # equivalence of the last netlist of the flow against the RTL
 EQUIVALENCE ?= eqcheck
-EQUIV_STAGE ?= 3_place
+EQUIV_STAGE ?= 6_final
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 900
 EQUIV_DIR = $(BUILD_DIR)/equiv

@@ -10,7 +10,7 @@ DFT_NETLIST = $(BUILD_DIR)/$(DFT_STAGE).v
 # clock edge of the time step, gated ones too, so the chains shift without races at zero
 # delay. Liberty leaves the clock gate out, and tb/models has it.
 DFT_CELL_LIBS = $(filter $(EQUIV_LIB_DIR)/asap7sc7p5t_%,$(EQUIV_LIBS))
-DFT_MODELS = $(DFT_DIR)/cells.v $(wildcard rtl/models/*.v) $(wildcard tb/models/*.v)
+DFT_MODELS = $(DFT_DIR)/cells.v $(DFT_DIR)/clock_gates.v $(wildcard rtl/models/*.v) $(wildcard tb/models/*.v)
 DFT_SIM = $(DFT_PINNED) $(SIMULATOR) sim --timescale 1ns/1ps --threads $(DFT_THREADS) \
     --build-threads $(DFT_THREADS) --cache $(DFT_DIR)/cache --seed 1
 
@@ -28,6 +28,14 @@ $(DFT_DIR)/cells.v: $(DFT_CELL_LIBS) tools/dft.mk | $(DFT_DIR)
 	@echo "cell models from $(words $(DFT_CELL_LIBS)) Liberty files: $@"
 	@yosys -q -l $(DFT_DIR)/cells.log \
 	    -p '$(foreach lib,$(DFT_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+# Repair resizes the clock gates and changes their Vt. Every size and Vt in Liberty gets the
+# one model of tb/models under its own name.
+$(DFT_DIR)/clock_gates.v: $(DFT_CELL_LIBS) tb/models/ICGx1_ASAP7_75t_R.v tools/dft.mk | $(DFT_DIR)
+	zcat -f $(foreach lib,$(DFT_CELL_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib))) | sed -n 's/^ *cell *( *\(ICG[A-Za-z0-9_]*\) *).*/\1/p' | sort -u | \
+	    grep -v -x ICGx1_ASAP7_75t_R | while read cell; do \
+	        sed "s/ICGx1_ASAP7_75t_R/$$cell/" tb/models/ICGx1_ASAP7_75t_R.v; done > $@
+	@echo "clock gate models: $$(grep -c '^module' $@) in $@"
 
 # The chain lengths as the floorplan check traces them in the database. Its verdict on the
 # outline and pins is not this check's concern, and a chain that it can't trace gives no

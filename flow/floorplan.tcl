@@ -20,38 +20,16 @@ proc um {value} {
     return [expr {double($value) / $::dbu}]
 }
 
-# outline
-# The standard-cell area is the placed figure at LANES = 8, with scan flops, taps and
-# repair buffers included. The plan's estimate of 13,000 um2 gave 75% over the L. At RTL
-# freeze it is measured again, and the outline is fixed from then on.
-set cell_area 18500.0
-if {[info exists ::env(CELL_AREA_UM2)]} {
-    set cell_area $::env(CELL_AREA_UM2)
-}
-set memory_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        set memory_area [expr {$memory_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    }
-}
-set utilization 0.60
-set notch_share_x 0.40
-set notch_share_y 0.45
-set l_area [expr {($cell_area + $memory_area) / $utilization}]
-set box_height [expr {sqrt($l_area / (1.0 - $notch_share_x * $notch_share_y) * 3.0 / 4.0)}]
-set box_width [expr {$box_height * 4.0 / 3.0}]
-
-# whole rows and sites
-proc snap {value step} {
-    return [expr {round($value / $step) * $step}]
-}
-set width [snap $box_width 1.08]
-set height [snap $box_height 1.08]
-set notch_x [snap [expr {$width * (1.0 - $notch_share_x)}] 1.08]
-set notch_y [snap [expr {$height * (1.0 - $notch_share_y)}] 1.08]
-puts [format "outline %.2f x %.2f um, notch %.2f x %.2f um, memories %.0f um2, cells %.0f um2" \
-    $width $height [expr {$width - $notch_x}] [expr {$height - $notch_y}] $memory_area $cell_area]
+# outline, fixed at RTL freeze
+# 18,500 um2 of placed cells (scan flops, taps and repair buffers included) and 9,127 um2
+# of SRAMs at 60% over the L give a 4:3 box of 273.24 x 205.20 um in whole sites and rows,
+# with a notch of 40% by 45% (109.08 x 91.80 um).
+set width 273.24
+set height 205.20
+set notch_x 164.16
+set notch_y 113.40
+puts [format "outline %.2f x %.2f um, notch %.2f x %.2f um" \
+    $width $height [expr {$width - $notch_x}] [expr {$height - $notch_y}]]
 
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
@@ -228,12 +206,14 @@ foreach bterm [$block getBTerms] {
 }
 
 # The notch lies outside the die already. These blockages also keep placement and the
-# router's grid out of it.
+# router's grid out of it. The routing obstructions stand 0.5 um back from the notch's
+# edges, so that the AXI pins on its inner edge keep their spacing to them.
 set notch [list $notch_x $notch_y $width $height]
 create_blockage -region $notch
+set notch_keepout [list [expr {$notch_x + 0.5}] [expr {$notch_y + 0.5}] $width $height]
 foreach layer [$tech getLayers] {
     if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 7} {
-        odb::dbObstruction_create $block $layer {*}[lmap value $notch { expr {round($value * $dbu)} }]
+        odb::dbObstruction_create $block $layer {*}[lmap value $notch_keepout { expr {round($value * $dbu)} }]
     }
 }
 

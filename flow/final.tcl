@@ -8,7 +8,6 @@ stage_settings
 # database and views, before extraction drops the router's patches
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog $build/6_final.v
 
 # The kit has one set of extraction rules, so one SPEF serves both corners.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -34,6 +34,10 @@ foreach {all sources x0 y0} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-
     }
 }
 puts "route: [expr {$markers - $at_notch}] violations, and $at_notch between ports and the die's notch"
+set out [open $reports/5_route_markers.txt w]
+puts $out "violations [expr {$markers - $at_notch}]"
+puts $out "notch $at_notch"
+close $out
 check_antennas -report_file $reports/5_route_antennas.rpt
 
 write_db $build/5_route.odb

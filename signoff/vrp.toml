@@ -134,259 +134,293 @@ reason = "scan flops replace the plain flops after the floorplan, and the chains
 
 [power]
 # The core's bumps stand over the block on a 40 um pitch for each rail, each a 10 um square on
-# M9, so each feed is a row of points along the M9 strap under it. pdn.tcl writes these lines
-# to build/vrp/reports/power_sources.toml whenever the outline changes.
+# M9, so each feed is a row of points along each M9 strap of its rail under it. pdn.tcl writes
+# these lines to build/vrp/reports/power_sources.toml whenever the outline or grid changes.
 sources.VDD = [
-    ["M9", 18.580, 16.000],
-    ["M9", 18.580, 18.000],
-    ["M9", 18.580, 20.000],
-    ["M9", 18.580, 22.000],
-    ["M9", 18.580, 24.000],
-    ["M9", 58.580, 16.000],
-    ["M9", 58.580, 18.000],
-    ["M9", 58.580, 20.000],
-    ["M9", 58.580, 22.000],
-    ["M9", 58.580, 24.000],
-    ["M9", 98.580, 16.000],
-    ["M9", 98.580, 18.000],
-    ["M9", 98.580, 20.000],
-    ["M9", 98.580, 22.000],
-    ["M9", 98.580, 24.000],
-    ["M9", 138.580, 16.000],
-    ["M9", 138.580, 18.000],
-    ["M9", 138.580, 20.000],
-    ["M9", 138.580, 22.000],
-    ["M9", 138.580, 24.000],
-    ["M9", 178.580, 16.000],
-    ["M9", 178.580, 18.000],
-    ["M9", 178.580, 20.000],
-    ["M9", 178.580, 22.000],
-    ["M9", 178.580, 24.000],
-    ["M9", 218.580, 16.000],
-    ["M9", 218.580, 18.000],
-    ["M9", 218.580, 20.000],
-    ["M9", 218.580, 22.000],
-    ["M9", 218.580, 24.000],
-    ["M9", 258.580, 16.000],
-    ["M9", 258.580, 18.000],
-    ["M9", 258.580, 20.000],
-    ["M9", 258.580, 22.000],
-    ["M9", 258.580, 24.000],
-    ["M9", 18.580, 56.000],
-    ["M9", 18.580, 58.000],
-    ["M9", 18.580, 60.000],
-    ["M9", 18.580, 62.000],
-    ["M9", 18.580, 64.000],
-    ["M9", 58.580, 56.000],
-    ["M9", 58.580, 58.000],
-    ["M9", 58.580, 60.000],
-    ["M9", 58.580, 62.000],
-    ["M9", 58.580, 64.000],
-    ["M9", 98.580, 56.000],
-    ["M9", 98.580, 58.000],
-    ["M9", 98.580, 60.000],
-    ["M9", 98.580, 62.000],
-    ["M9", 98.580, 64.000],
-    ["M9", 138.580, 56.000],
-    ["M9", 138.580, 58.000],
-    ["M9", 138.580, 60.000],
-    ["M9", 138.580, 62.000],
-    ["M9", 138.580, 64.000],
-    ["M9", 178.580, 56.000],
-    ["M9", 178.580, 58.000],
-    ["M9", 178.580, 60.000],
-    ["M9", 178.580, 62.000],
-    ["M9", 178.580, 64.000],
-    ["M9", 218.580, 56.000],
-    ["M9", 218.580, 58.000],
-    ["M9", 218.580, 60.000],
-    ["M9", 218.580, 62.000],
-    ["M9", 218.580, 64.000],
-    ["M9", 258.580, 56.000],
-    ["M9", 258.580, 58.000],
-    ["M9", 258.580, 60.000],
-    ["M9", 258.580, 62.000],
-    ["M9", 258.580, 64.000],
-    ["M9", 18.580, 96.000],
-    ["M9", 18.580, 98.000],
-    ["M9", 18.580, 100.000],
-    ["M9", 18.580, 102.000],
-    ["M9", 18.580, 104.000],
-    ["M9", 58.580, 96.000],
-    ["M9", 58.580, 98.000],
-    ["M9", 58.580, 100.000],
-    ["M9", 58.580, 102.000],
-    ["M9", 58.580, 104.000],
-    ["M9", 98.580, 96.000],
-    ["M9", 98.580, 98.000],
-    ["M9", 98.580, 100.000],
-    ["M9", 98.580, 102.000],
-    ["M9", 98.580, 104.000],
-    ["M9", 138.580, 96.000],
-    ["M9", 138.580, 98.000],
-    ["M9", 138.580, 100.000],
-    ["M9", 138.580, 102.000],
-    ["M9", 138.580, 104.000],
-    ["M9", 178.580, 96.000],
-    ["M9", 178.580, 98.000],
-    ["M9", 178.580, 100.000],
-    ["M9", 178.580, 102.000],
-    ["M9", 178.580, 104.000],
-    ["M9", 218.580, 96.000],
-    ["M9", 218.580, 98.000],
-    ["M9", 218.580, 100.000],
-    ["M9", 218.580, 102.000],
-    ["M9", 218.580, 104.000],
-    ["M9", 258.580, 96.000],
-    ["M9", 258.580, 98.000],
-    ["M9", 258.580, 100.000],
-    ["M9", 258.580, 102.000],
-    ["M9", 258.580, 104.000],
-    ["M9", 18.580, 136.000],
-    ["M9", 18.580, 138.000],
-    ["M9", 18.580, 140.000],
-    ["M9", 18.580, 142.000],
-    ["M9", 18.580, 144.000],
-    ["M9", 58.580, 136.000],
-    ["M9", 58.580, 138.000],
-    ["M9", 58.580, 140.000],
-    ["M9", 58.580, 142.000],
-    ["M9", 58.580, 144.000],
-    ["M9", 98.580, 136.000],
-    ["M9", 98.580, 138.000],
-    ["M9", 98.580, 140.000],
-    ["M9", 98.580, 142.000],
-    ["M9", 98.580, 144.000],
-    ["M9", 138.580, 136.000],
-    ["M9", 138.580, 138.000],
-    ["M9", 138.580, 140.000],
-    ["M9", 138.580, 142.000],
-    ["M9", 138.580, 144.000],
-    ["M9", 18.580, 176.000],
-    ["M9", 18.580, 178.000],
-    ["M9", 18.580, 180.000],
-    ["M9", 18.580, 182.000],
-    ["M9", 18.580, 184.000],
-    ["M9", 58.580, 176.000],
-    ["M9", 58.580, 178.000],
-    ["M9", 58.580, 180.000],
-    ["M9", 58.580, 182.000],
-    ["M9", 58.580, 184.000],
-    ["M9", 98.580, 176.000],
-    ["M9", 98.580, 178.000],
-    ["M9", 98.580, 180.000],
-    ["M9", 98.580, 182.000],
-    ["M9", 98.580, 184.000],
-    ["M9", 138.580, 176.000],
-    ["M9", 138.580, 178.000],
-    ["M9", 138.580, 180.000],
-    ["M9", 138.580, 182.000],
-    ["M9", 138.580, 184.000]
+    ["M9", 13.290, 6.000],
+    ["M9", 13.290, 8.000],
+    ["M9", 13.290, 10.000],
+    ["M9", 13.290, 12.000],
+    ["M9", 13.290, 14.000],
+    ["M9", 53.290, 6.000],
+    ["M9", 53.290, 8.000],
+    ["M9", 53.290, 10.000],
+    ["M9", 53.290, 12.000],
+    ["M9", 53.290, 14.000],
+    ["M9", 93.290, 6.000],
+    ["M9", 93.290, 8.000],
+    ["M9", 93.290, 10.000],
+    ["M9", 93.290, 12.000],
+    ["M9", 93.290, 14.000],
+    ["M9", 133.290, 6.000],
+    ["M9", 133.290, 8.000],
+    ["M9", 133.290, 10.000],
+    ["M9", 133.290, 12.000],
+    ["M9", 133.290, 14.000],
+    ["M9", 173.290, 6.000],
+    ["M9", 173.290, 8.000],
+    ["M9", 173.290, 10.000],
+    ["M9", 173.290, 12.000],
+    ["M9", 173.290, 14.000],
+    ["M9", 213.290, 6.000],
+    ["M9", 213.290, 8.000],
+    ["M9", 213.290, 10.000],
+    ["M9", 213.290, 12.000],
+    ["M9", 213.290, 14.000],
+    ["M9", 253.290, 6.000],
+    ["M9", 253.290, 8.000],
+    ["M9", 253.290, 10.000],
+    ["M9", 253.290, 12.000],
+    ["M9", 253.290, 14.000],
+    ["M9", 13.290, 46.000],
+    ["M9", 13.290, 48.000],
+    ["M9", 13.290, 50.000],
+    ["M9", 13.290, 52.000],
+    ["M9", 13.290, 54.000],
+    ["M9", 53.290, 46.000],
+    ["M9", 53.290, 48.000],
+    ["M9", 53.290, 50.000],
+    ["M9", 53.290, 52.000],
+    ["M9", 53.290, 54.000],
+    ["M9", 93.290, 46.000],
+    ["M9", 93.290, 48.000],
+    ["M9", 93.290, 50.000],
+    ["M9", 93.290, 52.000],
+    ["M9", 93.290, 54.000],
+    ["M9", 133.290, 46.000],
+    ["M9", 133.290, 48.000],
+    ["M9", 133.290, 50.000],
+    ["M9", 133.290, 52.000],
+    ["M9", 133.290, 54.000],
+    ["M9", 173.290, 46.000],
+    ["M9", 173.290, 48.000],
+    ["M9", 173.290, 50.000],
+    ["M9", 173.290, 52.000],
+    ["M9", 173.290, 54.000],
+    ["M9", 213.290, 46.000],
+    ["M9", 213.290, 48.000],
+    ["M9", 213.290, 50.000],
+    ["M9", 213.290, 52.000],
+    ["M9", 213.290, 54.000],
+    ["M9", 253.290, 46.000],
+    ["M9", 253.290, 48.000],
+    ["M9", 253.290, 50.000],
+    ["M9", 253.290, 52.000],
+    ["M9", 253.290, 54.000],
+    ["M9", 13.290, 86.000],
+    ["M9", 13.290, 88.000],
+    ["M9", 13.290, 90.000],
+    ["M9", 13.290, 92.000],
+    ["M9", 13.290, 94.000],
+    ["M9", 53.290, 86.000],
+    ["M9", 53.290, 88.000],
+    ["M9", 53.290, 90.000],
+    ["M9", 53.290, 92.000],
+    ["M9", 53.290, 94.000],
+    ["M9", 93.290, 86.000],
+    ["M9", 93.290, 88.000],
+    ["M9", 93.290, 90.000],
+    ["M9", 93.290, 92.000],
+    ["M9", 93.290, 94.000],
+    ["M9", 133.290, 86.000],
+    ["M9", 133.290, 88.000],
+    ["M9", 133.290, 90.000],
+    ["M9", 133.290, 92.000],
+    ["M9", 133.290, 94.000],
+    ["M9", 173.290, 86.000],
+    ["M9", 173.290, 88.000],
+    ["M9", 173.290, 90.000],
+    ["M9", 173.290, 92.000],
+    ["M9", 173.290, 94.000],
+    ["M9", 213.290, 86.000],
+    ["M9", 213.290, 88.000],
+    ["M9", 213.290, 90.000],
+    ["M9", 213.290, 92.000],
+    ["M9", 213.290, 94.000],
+    ["M9", 253.290, 86.000],
+    ["M9", 253.290, 88.000],
+    ["M9", 253.290, 90.000],
+    ["M9", 253.290, 92.000],
+    ["M9", 253.290, 94.000],
+    ["M9", 13.290, 126.000],
+    ["M9", 13.290, 128.000],
+    ["M9", 13.290, 130.000],
+    ["M9", 13.290, 132.000],
+    ["M9", 13.290, 134.000],
+    ["M9", 53.290, 126.000],
+    ["M9", 53.290, 128.000],
+    ["M9", 53.290, 130.000],
+    ["M9", 53.290, 132.000],
+    ["M9", 53.290, 134.000],
+    ["M9", 93.290, 126.000],
+    ["M9", 93.290, 128.000],
+    ["M9", 93.290, 130.000],
+    ["M9", 93.290, 132.000],
+    ["M9", 93.290, 134.000],
+    ["M9", 133.290, 126.000],
+    ["M9", 133.290, 128.000],
+    ["M9", 133.290, 130.000],
+    ["M9", 133.290, 132.000],
+    ["M9", 133.290, 134.000],
+    ["M9", 13.290, 166.000],
+    ["M9", 13.290, 168.000],
+    ["M9", 13.290, 170.000],
+    ["M9", 13.290, 172.000],
+    ["M9", 13.290, 174.000],
+    ["M9", 53.290, 166.000],
+    ["M9", 53.290, 168.000],
+    ["M9", 53.290, 170.000],
+    ["M9", 53.290, 172.000],
+    ["M9", 53.290, 174.000],
+    ["M9", 93.290, 166.000],
+    ["M9", 93.290, 168.000],
+    ["M9", 93.290, 170.000],
+    ["M9", 93.290, 172.000],
+    ["M9", 93.290, 174.000],
+    ["M9", 133.290, 166.000],
+    ["M9", 133.290, 168.000],
+    ["M9", 133.290, 170.000],
+    ["M9", 133.290, 172.000],
+    ["M9", 133.290, 174.000]
 ]
 sources.VSS = [
-    ["M9", 43.580, 36.000],
-    ["M9", 43.580, 38.000],
-    ["M9", 43.580, 40.000],
-    ["M9", 43.580, 42.000],
-    ["M9", 43.580, 44.000],
-    ["M9", 83.580, 36.000],
-    ["M9", 83.580, 38.000],
-    ["M9", 83.580, 40.000],
-    ["M9", 83.580, 42.000],
-    ["M9", 83.580, 44.000],
-    ["M9", 123.580, 36.000],
-    ["M9", 123.580, 38.000],
-    ["M9", 123.580, 40.000],
-    ["M9", 123.580, 42.000],
-    ["M9", 123.580, 44.000],
-    ["M9", 163.580, 36.000],
-    ["M9", 163.580, 38.000],
-    ["M9", 163.580, 40.000],
-    ["M9", 163.580, 42.000],
-    ["M9", 163.580, 44.000],
-    ["M9", 203.580, 36.000],
-    ["M9", 203.580, 38.000],
-    ["M9", 203.580, 40.000],
-    ["M9", 203.580, 42.000],
-    ["M9", 203.580, 44.000],
-    ["M9", 243.580, 36.000],
-    ["M9", 243.580, 38.000],
-    ["M9", 243.580, 40.000],
-    ["M9", 243.580, 42.000],
-    ["M9", 243.580, 44.000],
-    ["M9", 43.580, 76.000],
-    ["M9", 43.580, 78.000],
-    ["M9", 43.580, 80.000],
-    ["M9", 43.580, 82.000],
-    ["M9", 43.580, 84.000],
-    ["M9", 83.580, 76.000],
-    ["M9", 83.580, 78.000],
-    ["M9", 83.580, 80.000],
-    ["M9", 83.580, 82.000],
-    ["M9", 83.580, 84.000],
-    ["M9", 123.580, 76.000],
-    ["M9", 123.580, 78.000],
-    ["M9", 123.580, 80.000],
-    ["M9", 123.580, 82.000],
-    ["M9", 123.580, 84.000],
-    ["M9", 163.580, 76.000],
-    ["M9", 163.580, 78.000],
-    ["M9", 163.580, 80.000],
-    ["M9", 163.580, 82.000],
-    ["M9", 163.580, 84.000],
-    ["M9", 203.580, 76.000],
-    ["M9", 203.580, 78.000],
-    ["M9", 203.580, 80.000],
-    ["M9", 203.580, 82.000],
-    ["M9", 203.580, 84.000],
-    ["M9", 243.580, 76.000],
-    ["M9", 243.580, 78.000],
-    ["M9", 243.580, 80.000],
-    ["M9", 243.580, 82.000],
-    ["M9", 243.580, 84.000],
-    ["M9", 43.580, 116.000],
-    ["M9", 43.580, 118.000],
-    ["M9", 43.580, 120.000],
-    ["M9", 43.580, 122.000],
-    ["M9", 43.580, 124.000],
-    ["M9", 83.580, 116.000],
-    ["M9", 83.580, 118.000],
-    ["M9", 83.580, 120.000],
-    ["M9", 83.580, 122.000],
-    ["M9", 83.580, 124.000],
-    ["M9", 123.580, 116.000],
-    ["M9", 123.580, 118.000],
-    ["M9", 123.580, 120.000],
-    ["M9", 123.580, 122.000],
-    ["M9", 123.580, 124.000],
-    ["M9", 43.580, 156.000],
-    ["M9", 43.580, 158.000],
-    ["M9", 43.580, 160.000],
-    ["M9", 43.580, 162.000],
-    ["M9", 43.580, 164.000],
-    ["M9", 83.580, 156.000],
-    ["M9", 83.580, 158.000],
-    ["M9", 83.580, 160.000],
-    ["M9", 83.580, 162.000],
-    ["M9", 83.580, 164.000],
-    ["M9", 123.580, 156.000],
-    ["M9", 123.580, 158.000],
-    ["M9", 123.580, 160.000],
-    ["M9", 123.580, 162.000],
-    ["M9", 123.580, 164.000],
-    ["M9", 43.580, 196.000],
-    ["M9", 43.580, 198.000],
-    ["M9", 43.580, 200.000],
-    ["M9", 43.580, 202.000],
-    ["M9", 43.580, 204.000],
-    ["M9", 83.580, 196.000],
-    ["M9", 83.580, 198.000],
-    ["M9", 83.580, 200.000],
-    ["M9", 83.580, 202.000],
-    ["M9", 83.580, 204.000],
-    ["M9", 123.580, 196.000],
-    ["M9", 123.580, 198.000],
-    ["M9", 123.580, 200.000],
-    ["M9", 123.580, 202.000],
-    ["M9", 123.580, 204.000]
+    ["M9", 28.580, 26.000],
+    ["M9", 28.580, 28.000],
+    ["M9", 28.580, 30.000],
+    ["M9", 28.580, 32.000],
+    ["M9", 28.580, 34.000],
+    ["M9", 68.580, 26.000],
+    ["M9", 68.580, 28.000],
+    ["M9", 68.580, 30.000],
+    ["M9", 68.580, 32.000],
+    ["M9", 68.580, 34.000],
+    ["M9", 108.580, 26.000],
+    ["M9", 108.580, 28.000],
+    ["M9", 108.580, 30.000],
+    ["M9", 108.580, 32.000],
+    ["M9", 108.580, 34.000],
+    ["M9", 148.580, 26.000],
+    ["M9", 148.580, 28.000],
+    ["M9", 148.580, 30.000],
+    ["M9", 148.580, 32.000],
+    ["M9", 148.580, 34.000],
+    ["M9", 188.580, 26.000],
+    ["M9", 188.580, 28.000],
+    ["M9", 188.580, 30.000],
+    ["M9", 188.580, 32.000],
+    ["M9", 188.580, 34.000],
+    ["M9", 228.580, 26.000],
+    ["M9", 228.580, 28.000],
+    ["M9", 228.580, 30.000],
+    ["M9", 228.580, 32.000],
+    ["M9", 228.580, 34.000],
+    ["M9", 268.580, 26.000],
+    ["M9", 268.580, 28.000],
+    ["M9", 268.580, 30.000],
+    ["M9", 268.580, 32.000],
+    ["M9", 268.580, 34.000],
+    ["M9", 28.580, 66.000],
+    ["M9", 28.580, 68.000],
+    ["M9", 28.580, 70.000],
+    ["M9", 28.580, 72.000],
+    ["M9", 28.580, 74.000],
+    ["M9", 68.580, 66.000],
+    ["M9", 68.580, 68.000],
+    ["M9", 68.580, 70.000],
+    ["M9", 68.580, 72.000],
+    ["M9", 68.580, 74.000],
+    ["M9", 108.580, 66.000],
+    ["M9", 108.580, 68.000],
+    ["M9", 108.580, 70.000],
+    ["M9", 108.580, 72.000],
+    ["M9", 108.580, 74.000],
+    ["M9", 148.580, 66.000],
+    ["M9", 148.580, 68.000],
+    ["M9", 148.580, 70.000],
+    ["M9", 148.580, 72.000],
+    ["M9", 148.580, 74.000],
+    ["M9", 188.580, 66.000],
+    ["M9", 188.580, 68.000],
+    ["M9", 188.580, 70.000],
+    ["M9", 188.580, 72.000],
+    ["M9", 188.580, 74.000],
+    ["M9", 228.580, 66.000],
+    ["M9", 228.580, 68.000],
+    ["M9", 228.580, 70.000],
+    ["M9", 228.580, 72.000],
+    ["M9", 228.580, 74.000],
+    ["M9", 268.580, 66.000],
+    ["M9", 268.580, 68.000],
+    ["M9", 268.580, 70.000],
+    ["M9", 268.580, 72.000],
+    ["M9", 268.580, 74.000],
+    ["M9", 28.580, 106.000],
+    ["M9", 28.580, 108.000],
+    ["M9", 28.580, 110.000],
+    ["M9", 28.580, 112.000],
+    ["M9", 28.580, 114.000],
+    ["M9", 68.580, 106.000],
+    ["M9", 68.580, 108.000],
+    ["M9", 68.580, 110.000],
+    ["M9", 68.580, 112.000],
+    ["M9", 68.580, 114.000],
+    ["M9", 108.580, 106.000],
+    ["M9", 108.580, 108.000],
+    ["M9", 108.580, 110.000],
+    ["M9", 108.580, 112.000],
+    ["M9", 108.580, 114.000],
+    ["M9", 148.580, 106.000],
+    ["M9", 148.580, 108.000],
+    ["M9", 148.580, 110.000],
+    ["M9", 148.580, 112.000],
+    ["M9", 148.580, 114.000],
+    ["M9", 188.580, 106.000],
+    ["M9", 188.580, 108.000],
+    ["M9", 188.580, 110.000],
+    ["M9", 228.580, 106.000],
+    ["M9", 228.580, 108.000],
+    ["M9", 228.580, 110.000],
+    ["M9", 268.580, 106.000],
+    ["M9", 268.580, 108.000],
+    ["M9", 268.580, 110.000],
+    ["M9", 28.580, 146.000],
+    ["M9", 28.580, 148.000],
+    ["M9", 28.580, 150.000],
+    ["M9", 28.580, 152.000],
+    ["M9", 28.580, 154.000],
+    ["M9", 68.580, 146.000],
+    ["M9", 68.580, 148.000],
+    ["M9", 68.580, 150.000],
+    ["M9", 68.580, 152.000],
+    ["M9", 68.580, 154.000],
+    ["M9", 108.580, 146.000],
+    ["M9", 108.580, 148.000],
+    ["M9", 108.580, 150.000],
+    ["M9", 108.580, 152.000],
+    ["M9", 108.580, 154.000],
+    ["M9", 148.580, 146.000],
+    ["M9", 148.580, 148.000],
+    ["M9", 148.580, 150.000],
+    ["M9", 148.580, 152.000],
+    ["M9", 148.580, 154.000],
+    ["M9", 28.580, 186.000],
+    ["M9", 28.580, 188.000],
+    ["M9", 28.580, 190.000],
+    ["M9", 28.580, 192.000],
+    ["M9", 28.580, 194.000],
+    ["M9", 68.580, 186.000],
+    ["M9", 68.580, 188.000],
+    ["M9", 68.580, 190.000],
+    ["M9", 68.580, 192.000],
+    ["M9", 68.580, 194.000],
+    ["M9", 108.580, 186.000],
+    ["M9", 108.580, 188.000],
+    ["M9", 108.580, 190.000],
+    ["M9", 108.580, 192.000],
+    ["M9", 108.580, 194.000],
+    ["M9", 148.580, 186.000],
+    ["M9", 148.580, 188.000],
+    ["M9", 148.580, 190.000],
+    ["M9", 148.580, 192.000],
+    ["M9", 148.580, 194.000]
 ]

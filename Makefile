@@ -9,22 +9,43 @@ include model/model.mk
 
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all ci function flow-checks signoff doc-picture clean
+.PHONY: all ci function flow-checks routed route-check route-check-fault signoff measures doc-picture clean
 
-all: place check-floorplan picture
+all: gds check-floorplan picture
 
-# lock, design, testbench and mutants, as CI runs them
+# lock, design, testbench, coverage and mutants, as CI runs them
 function:
-	signoff run signoff/vrp.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function -j $(FLOW_THREADS)
+	signoff run signoff/vrp.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(FLOW_THREADS)
 
 # the flow checks run beside the function checks (make -j2 ci)
 ci: function flow-checks
 
-flow-checks: early check-floorplan check-floorplan-fault equivalence equivalence-fault \
-             scan-flush scan-flush-fault xcheck xcheck-fault
+flow-checks: early check-floorplan check-floorplan-fault routed route-check route-check-fault \
+             equivalence equivalence-fault scan-flush scan-flush-fault xcheck xcheck-fault
 
-signoff:
+# Sign-off's placement, macro, grid, routing and slack checks on the routed layout. Negative
+# slack, an unrouted net, an illegal macro or an unconnected supply fails it, unless
+# signoff/pending lists it.
+routed: $(BUILD_DIR)/6_final.odb
+	signoff run signoff/vrp.toml --only placement,macros,grid,routing,slack --out $(SIGNOFF_OUT)/vrp.routed \
+	    -j $(FLOW_THREADS)
+
+# the router's own markers, against those that signoff/pending lists at the notch
+route-check: $(BUILD_DIR)/5_route.odb
+	tclsh flow/check_route.tcl $(REPORT_DIR)/5_route_markers.txt signoff/pending
+
+route-check-fault:
+	! tclsh flow/check_route.tcl tests/cases/route_markers_fault.txt signoff/pending
+
+# the project's own scripts for what sign-off does not cover, then the whole sign-off
+signoff: gds check-floorplan scan-flush xcheck measures
 	signoff run signoff/vrp.toml -j $(FLOW_THREADS)
+
+# Vt mix, hold buffers and utilization over the L on the final layout; the clock figures
+# are in $(REPORT_DIR)/6_final_clocks.txt
+measures: $(BUILD_DIR)/6_final.odb
+	$(ROUTER_RUN) flow/measure.tcl > $(LOG_DIR)/6_measures.log 2>&1 || (tail -20 $(LOG_DIR)/6_measures.log; false)
+	@cat $(REPORT_DIR)/6_final_measures.txt $(REPORT_DIR)/6_final_clocks.txt
 
 # the small picture in the README, from the final layout
 doc-picture: final

@@ -63,8 +63,10 @@ Serious findings
        gathers forever after a core reset, scan or a start from all ones.
      - A 64-cycle zero sweep of all filter SRAMs after core reset, with the
        core ports not ready until it ends.
-     - testbench resets run (core reset with pending scatters); gate
-       simulation from all ones is open
+     - testbench resets run (core reset with pending scatters); sign-off
+       gatesim, which runs the testbench on the synthesized and final
+       netlists from three random starts and from all ones (first whole
+       sign-off run)
    * - DR-7
      - Sixteen scatter lines in one set: a fifth insert either stalls
        (deadlock) or is dropped (a later gather is not held).
@@ -102,7 +104,9 @@ Serious findings
        about 2,000 buffers near the 3% limit, in crowded pin channels.
      - SRAM clocks hung about 50 ps ahead of their drivers; A0 repaired to
        B0's figures; 4% spread whitespace.
-     - open: hold-buffer counts after the clock tree and the ECO
+     - hold buffers on the final A0 layout by the measure script
+       (``make measures``); the ECO's added and moved counts are open until
+       B0 is built
 
 Moderate findings
 -----------------

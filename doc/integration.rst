@@ -57,7 +57,11 @@ Power
 -----
 
 The supply is taken from the core's bumps above the block on M9, each rail
-on a 40 um pitch, each feed a 10 um square. The static drop inside the block
+on a 40 um pitch, each feed a 10 um square. The block's drop figure assumes
+VDD bumps centred at (10 + 40i, 10 + 40j) um and VSS bumps at
+(30 + 40i, 30 + 40j) um from the die's south-west corner, which gives each
+rail 29 bumps over the L; a bump map that leaves either rail with fewer
+needs the drop analysis run again. The static drop inside the block
 is held to 3% of the supply with the SRAMs at 1.5 mW per 64x28, 3 mW per
 128x64 or 64x64 and 6 mW per 64x256. That figure is the block's own share:
 the drop of the core's grid down to the bumps comes on top, so the core top

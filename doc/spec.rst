@@ -60,8 +60,8 @@ C1     coalescer          all-pairs and recent-line compares, registered as matc
 C2     coalescer          first occurrences compacted into two slots; lanes matched against the last two slots; slot lines written into the recent-line file
 F1     filter             set read in each slot's bank, only where that set has a pending scatter
 F2     filter             partial-tag compare; way-hit and ticket registered beside the allocator
-M1     miss table         grant and free-list head update; miss-table and element-map writes
-M2     miss table         request registered at the pins, one credit spent
+M1     miss table         grant and free-list head update; miss-table and element-map words registered
+M2     miss table         miss-table and element-map writes; request registered at the pins, one credit spent
 =====  =================  ======================================================
 
 That is ten cycles from index line to request, two under the 12-cycle
@@ -723,3 +723,136 @@ The filter tells the coalescer ``barrier_done`` (1) when the barrier
 closes, once its last insert has been counted. Completion reads the miss
 table's filled and held bits by ID, and tells it ``done_seq`` (7) and
 ``done_valid`` (1) when a micro-op has completed.
+
+Physical design
+---------------
+
+Outline
+~~~~~~~
+
+The outline was fixed at RTL freeze from the placed standard-cell area
+(18,500 um², with scan flops, taps and repair buffers) and the SRAMs'
+9,127 um², at 60% utilization over the L.
+
+================================  ===================================
+Figure                            Value
+================================  ===================================
+area of the L at 60%              46,045 um²
+box (4:3), whole sites and rows   273.24 × 205.20 um
+notch (40% × 45%)                 109.08 × 91.80 um, north-east corner
+area of the L                     46,055 um²
+core margin                       1.08 um on every edge
+================================  ===================================
+
+The die is the L itself. The notch also carries a placement blockage, and
+routing obstructions on M1 to M7 that stand 0.5 um back from its edges, so
+that the router's grid stays out of it while the AXI4-Lite pins on its inner
+edge keep their spacing.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+Every SRAM has its pins on the west edge of its R0 outline, on M4. Where two
+columns face each other, the west one is mirrored (MY), so both pin edges
+face the channel between them, which holds the logic that reads and writes
+them.
+
+=====================  ==========================  ===============  ========================================
+SRAMs                  Region                      Orientation      Channel
+=====================  ==========================  ===============  ========================================
+index buffer, 4        west side, south half       MY, R0           19.44 um, write and read registers
+filter banks 0 and 1   north-west arm              MY, R0           14.04 um, bank logic
+filter banks 2 and 3   south-east arm, north half  R0, R0           14.04 um, facing west toward the corner
+miss table, 2          south edge                  MY, R0           19.98 um, allocator and request registers
+element map, 4         east edge, below the notch  R0, R0           12.96 um, completion logic
+=====================  ==========================  ===============  ========================================
+
+The two filter groups are placed as mirror images about the diagonal
+through the inner corner of the L, so both are equally far from the lookup
+logic there. The SRAMs of the south-east arm all face west, toward that
+logic, rather than in facing pairs as the plan first drew them. Each filter
+column has a pitch of 7.02 um (6 um SRAMs), and each map column one of
+30.16 um (28 um SRAMs).
+
+Pins
+~~~~
+
+=======================================  =====  ===========  =====================================
+Edge                                     Pins   Layers       Ports
+=======================================  =====  ===========  =====================================
+west                                     514    M4, M6       index line
+north, west of the notch                 416    M5, M7       micro-op (west 45%), scatter events
+notch, inner vertical edge               108    M4, M6       AXI4-Lite, ``lite_clk``, ``lite_rst_n``
+east, below the notch                    24     M4, M6       completion, south of the element map
+south                                    193    M5, M7       scan, ``clk``, ``rst_n``, fill, miss
+=======================================  =====  ===========  =====================================
+
+Each interface is spread evenly over its stretch of edge on routing tracks,
+alternating its two layers. The south pins start east of the index SRAMs,
+which leave no room for wires under them.
+
+Power grid
+~~~~~~~~~~
+
+=====  ========  ========  =======================================================
+Layer  Width     Pitch     Use
+=====  ========  ========  =======================================================
+M1     0.018 um  row       rails, following the rows
+M2     0.018 um  row       rails, following the rows
+M5     0.216 um  5.4 um    straps, also down to the SRAMs' M4 supply pins
+M6     0.416 um  5.4 um    straps
+M7     0.544 um  5.4 um    straps
+M8     2.0 um    6.0 um    mesh, power only
+M9     4.0 um    10.0 um   mesh, power only; supply pins of the block
+=====  ========  ========  =======================================================
+
+The pitch is that of one net, with VDD and VSS side by side. The vias
+between M6 and M7 and between M8 and M9 are set to a cut pitch of 0.078 and
+0.114 um, because the default arrays break the kit's cut spacing. The
+supply is fed from the core's bumps above the block: each rail on a 40 um
+pitch, the VSS bumps offset from the VDD bumps by half a pitch in both
+directions, and each bump a 10 um square on M9. With VDD bumps centred at
+(10 + 40i, 10 + 40j) um, each rail has 29 bumps over the L, and the M9
+offset puts a strap of the right rail under every one of them. The power
+grid stage writes the feed points for the drop analysis, one row of points
+along each strap of the rail under each bump.
+
+The SRAMs draw most of their current through the few places where the M5
+straps cross their M4 supply pins and the M6 and M7 straps cross those,
+which is why the straps below M8 are wide and M7 has the same pitch as M5
+and M6. The power-only M8 and M9 are as wide as their spacing rules allow
+at those pitches.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk`` enters on the south edge, ``lite_clk`` on the notch edge. The
+trees are built from BUFx4f to BUFx16f with a BUFx24 root, a 75 ps
+transition target (the limit on clock nets is 120 ps) and a 30 ps skew
+bound, with clock wires estimated on M5. The SRAM clock pins are taken off
+the clock while the trees are built. Each is then driven by a BUFx12f
+beside its pin, fed from a tree buffer whose arrival puts the SRAM about
+50 ps ahead of the registers that drive its inputs, so the SRAMs' 50 ps
+hold time is met mostly by the tree rather than by buffers. ``lite_clk`` is
+padded at its root until its crossing registers are clocked as close to
+the ``clk`` registers they exchange data with as the slow and fast corners
+both allow. The trees are kept unchanged by the repairs that follow.
+
+Margins
+~~~~~~~
+
+=====================================  ==============================================
+Margin                                 Value
+=====================================  ==============================================
+setup uncertainty                      27 ps; 77 ps between ``clk`` and ``lite_clk``
+hold uncertainty                       5 ps; 55 ps between ``clk`` and ``lite_clk``
+hold repair margin                     5 ps above the uncertainty, so 10 ps (B0)
+maximum transition in the flow         120 ps everywhere (B0), against 160 ps for A0
+OCV derate                             5% late and early
+placement density                      0.70 target, which leaves spread whitespace
+=====================================  ==============================================
+
+The 50 ps added between the two clocks is the largest skew that the core
+top may leave between the two clock pins (Integration notes, Clocks). A0 is
+repaired to the B0 stepping's hold and transition figures, so that the ECO
+has little left to mend.

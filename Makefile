@@ -9,7 +9,7 @@ include model/model.mk
 
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all ci function flow-checks routed route-check route-check-fault signoff measures doc-picture clean
+.PHONY: all ci function flow-checks routed route-check route-check-fault signoff measures handoff doc-picture clean
 
 all: gds check-floorplan picture
 
@@ -46,6 +46,20 @@ signoff: gds check-floorplan scan-flush xcheck measures
 measures: $(BUILD_DIR)/6_final.odb
 	$(ROUTER_RUN) flow/measure.tcl > $(LOG_DIR)/6_measures.log 2>&1 || (tail -20 $(LOG_DIR)/6_measures.log; false)
 	@cat $(REPORT_DIR)/6_final_measures.txt $(REPORT_DIR)/6_final_clocks.txt
+
+# hand-off views in $(BUILD_DIR)/handoff: LEF, Liberty for each corner, netlist, SPEF, SDC and GDS
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+handoff: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.gds
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner $(ROUTER_RUN) flow/handoff.tcl > $(LOG_DIR)/handoff_$$corner.log 2>&1 || \
+	        { tail -20 $(LOG_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD_DIR)/6_final.v $(HANDOFF_DIR)/vrp.v
+	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/vrp.spef
+	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/vrp.gds
+	cp constraints/*.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
 
 # the small picture in the README, from the final layout
 doc-picture: final

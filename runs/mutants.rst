@@ -4,12 +4,14 @@ Mutants
 The sign-off command's mutant check (``make function``) draws 30 mutants
 over all modules and 20 more in control logic.
 
-==============================  ==========================  ==========================
-Run                             All modules (85% needed)    Control logic (70% needed)
-==============================  ==========================  ==========================
-bench at commit bbc5400         23 of 30 (76.7%), FAIL      pass
-bench at commit c5457a0         29 of 30, PASS              17 of 20, PASS
-==============================  ==========================  ==========================
+===================================  ==========================  ==========================
+Run                                  All modules (85% needed)    Control logic (70% needed)
+===================================  ==========================  ==========================
+bench at commit bbc5400              23 of 30 (76.7%), FAIL      pass
+bench at commit c5457a0              29 of 30, PASS              17 of 20, PASS
+new cases, sets 0 to 3, 2026-12-21   29 of 30, PASS              18 of 20, PASS
+new cases, set 0, 2026-12-21         29 of 30 (96.7%), PASS      19 of 20 (95%), PASS
+===================================  ==========================  ==========================
 
 The first run left seven survivors over all modules: a carry bit of one
 address lane, the write enable of one filter way stuck at 1, the insert
@@ -32,5 +34,81 @@ give. It is a half-cycle path for static timing, not a function change.
 
 The control survivors (96, 108 and 109) are an always-true write enable
 term in the element map, the barrier's last-insert flag and a reset term
-of a filter bank's write-busy flag. They are within the bar and have not
-been answered yet.
+of a filter bank's write-busy flag. They were within the bar, and two of
+them are now caught.
+
+The two runs of 2026-12-21 were ``signoff run signoff/vrp.toml --only
+lock,design,bench,mutants`` with an output folder of their own, on the RTL
+as frozen at bbc5400 and the testbench with the two cases below, which were
+committed with this record. The second run left
+only survivors 10 and 96 and proved one mutant over all modules equivalent,
+which was replaced. Its bench check ran the twelve runs in 8.5 s together.
+
+Survivor 108 holds ``barrier_after_last`` at 0, so an insert registered
+after the barrier's last insert was taken is not marked as younger, and its
+tag alone decides whether it counts. The core may reuse the tag of a scatter
+that completed before its last insert was taken (Specification, Filter,
+Barrier), and no case did so. The case "tag reuse after the last insert" in
+the ordering run does. Scatter S1 to lines A and B completes while its
+inserts are held back, and scatter S2, behind gather G, is given S1's tag.
+A's way already has 31 inserts pending, so A waits for a retire after the
+marked last insert on B is taken, and S2's insert is offered meanwhile on
+B's channel. The case requires that S2's insert is not taken while the
+barrier waits, that G completes without being held and that ``HELD`` does
+not grow. The mutant takes S2's insert under S1's barrier::
+
+    CHECK FAIL cycle 4421: tag reuse after the last insert: the younger scatter's
+    insert was taken while the older barrier waited for its unmarked insert
+
+Survivor 109 removes the core reset from ``write_busy`` of filter bank 2.
+After a reset of two cycles or more the flag is low anyway, because
+``sweep_busy`` is set at the first reset edge and no update is granted
+after it, and the one stray SRAM write is overwritten by the sweep. Only an
+internal reset of one cycle, from a pin that is low across a single clock
+edge, carries the flag into the first sweep cycle. The update that the bank
+read in the reset cycle is then written into the set-pending, full and
+overflow flops, which the sweep does not clear. The case "one-cycle core
+reset" in the resets run applies such a reset in four rounds, one cycle
+apart, while retires to the overflow of set 0 of bank 2 wait in both retire
+channels. After the sweep a gather to that set must complete, and a scatter
+to it must have its inserts taken and hold a gather until its retire. The
+mutant leaves the overflow with one retire and no insert, and the first
+gather to the set is held on it for good::
+
+    CHECK FAIL cycle 1728: one-cycle core reset, round 1: gather to the set with
+    no scatter pending: micro-op did not complete
+
+The first run of these cases used set 0 to 3 of bank 2, one for each round,
+and caught 108 but not 109, although the same case failed on a hand-made
+copy of the mutant. The mutant check simulates the RTL as Yosys writes it
+out. There the part-select write of the overflow counts
+(``bank_overflow_inserts[write_set*5 +: 5]``) becomes a select that starts
+below bit 0, which the simulator reads as zero (SELRANGE warnings in the
+check's bench build log), so the overflow counts of every set but set 0
+stay at zero in the mutant runs. The rounds that met an overflow retire in
+the reset cycle were rounds 1 and 3, in sets 1 and 3. Every round now uses
+set 0. Other cases that rely on an overflow outside set 0 are weaker in the
+mutant check than in the testbench runs for the same reason.
+
+Survivor 96 writes map bank 0 whenever ``map_lane_valid[3:0]`` has a bit
+set, whether ``map_valid`` is set or not. It cannot be seen at the ports,
+and it stays listed as a survivor. The M2 registers that drive the map
+writes (``map_tag``, ``map_lane_valid`` and those that form
+``map_lane_id``) are loaded only when a group is granted at M1, through a
+clock gate enabled by ``advance``, and ``map_valid`` is set for exactly the
+following cycle. A group without lanes loads a zero lane mask. Every extra
+write of the mutant therefore repeats the last write that the design made,
+to the same row and lanes with the same IDs, and no other map write has
+happened in between, so the map holds the same words in both designs at
+every edge. The one exception is the time before the first grant after
+power-up, when the registers hold their start values and the mutant may
+write lanes of one row. Completion uses only the lanes in a micro-op's
+active mask, and each of those is written by that micro-op's own group at
+M2, which comes after the first grant. The valid bit of a map field is read
+only by an assertion. A difference at the ports would need the M2 registers
+to load without a grant, which only the clock gate's test enable does
+(``scan_en``, shift mode), or an active lane that its micro-op never
+writes, which the coalescer rules out because it resolves every active lane
+in exactly one group. A scratch copy of the mutant that compared each extra
+write with the stored word found none of about 38,500 extra writes in the
+twelve runs that changed a word.

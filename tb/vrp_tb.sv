@@ -192,6 +192,10 @@ module vrp_tb;
   bit fill_newest_first = 0;
   bit gen_stop = 0;
 
+  // a tag kept back for one micro-op, which takes it once it is free
+  int tag_reserved = -1;
+  vrp_uop tag_reserved_for = null;
+
   // scenario waits and the end of the run
   int wait_deadline = NEVER;
   string wait_what = "";
@@ -355,6 +359,8 @@ module vrp_tb;
     foreach (tag_busy[i])
       tag_busy[i] = 0;
     last_freed_tag = -1;
+    tag_reserved = -1;
+    tag_reserved_for = null;
     idx_busy = 0;
     uop_busy = 0;
     cmp_pending = 0;
@@ -691,11 +697,13 @@ module vrp_tb;
   // tags are reused in no fixed order, often the one just freed
   function automatic int free_tag();
     int start;
-    if (last_freed_tag >= 0 && !tag_busy[last_freed_tag] && rng.percent(50))
+    if (tag_reserved >= 0 && stimulus.uops[0] == tag_reserved_for)
+      return tag_busy[tag_reserved] ? -1 : tag_reserved;
+    if (last_freed_tag >= 0 && !tag_busy[last_freed_tag] && last_freed_tag != tag_reserved && rng.percent(50))
       return last_freed_tag;
     start = rng.below(TAGS);
     for (int i = 0; i < TAGS; i++)
-      if (!tag_busy[(start + i) % TAGS])
+      if (!tag_busy[(start + i) % TAGS] && (start + i) % TAGS != tag_reserved)
         return (start + i) % TAGS;
     return -1;
   endfunction

@@ -6,7 +6,9 @@ it, working from the requirements and the plan alone. Each finding below
 came with a failing case. The plan was then fixed. A second review of the
 plan added the cases R2-1 to R2-5. The last column names the testbench case,
 model or run that covers each finding; "open" means that it does not exist
-yet.
+yet. The architecture changes made since (the south-east filter banks and
+the element map facing west, and the power grid strengthened over the
+plan's) are listed at the end.
 
 Serious findings
 ----------------
@@ -98,7 +100,9 @@ Serious findings
        can reach 3 to 13% against 3%.
      - Feed points on a 40 um pitch as 10 um squares on M9; filter split
        across the arms; M5 to M7 straps down to the SRAM supply pins.
-     - open: sign-off drop analysis with the feed points
+     - sign-off ir with the feed points: 7.9% on VSS at first, within 3%
+       on both rails after the grid was strengthened (power grid record,
+       second whole sign-off run)
    * - DR-12
      - Every SRAM input needs 50 ps of hold. The B0 hold uncertainty adds
        about 2,000 buffers near the 3% limit, in crowded pin channels.
@@ -209,3 +213,28 @@ Second review
      - functional SDC (77 ps setup and 55 ps hold uncertainty between the
        clocks), held by the early sign-off check; interface chapter states
        the 50 ps
+
+Changes after the review
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Case checked
+     - Covered by
+   * - The SRAMs of the south-east arm (filter banks 2 and 3, element map)
+       all face west, R0, instead of in facing pairs.
+     - Bank 3's pins face the channel between its column and bank 2's
+       backs, which holds bank 3's logic; bank 2 and the map face the
+       inner corner and the completion logic. No pin edge faces another
+       SRAM's pin edge or a die edge.
+     - floorplan check (orientations and pin edges), the layout picture
+   * - Straps below M8 widened, M7 at the pitch of M5 and M6, M8 and M9
+       widened, bumps placed so both rails have 29.
+     - The wider straps take routing tracks on M5 to M7 over the whole
+       block: global routing must stay free of overflow, and setup must
+       stay met.
+     - global routing report (0 overflow, M6 29% and M7 16% used),
+       sign-off slack (power grid record)

@@ -70,7 +70,7 @@ area without the SRAMs.
      - not recorded
      - not recorded
    * - `route with M5 kept off the register file pins <first_route.rst>`_
-     - 50f1995
+     - c28c757
      - final, extracted
      - 0 (worst +14.3)
      - 0
@@ -99,5 +99,35 @@ area without the SRAMs.
      - 0, and 216 at the notch
      - 140,946, and 6,630 taps
      - 18,847
+   * - `notch obstructions set back 0.5 um <power_grid.rst>`_
+     - 17d3333
+     - final, extracted
+     - 0 (worst +12.0)
+     - 0
+     - +5.9
+     - 0
+     - 0, and 216 at the notch (432 before)
+     - 140,946, and 6,630 taps
+     - 18,847
+   * - `wider power straps, whole-bump feeds <power_grid.rst>`_
+     - 0761d1f, without the M9 offset
+     - sign-off placement, grid, macros, routing, slack and ir
+     - +11.2 (sign-off, SS)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0, and 216 at the notch
+     - not recorded
+     - 18,939
+   * - `second whole sign-off run <signoff_second.rst>`_
+     - fd0d64b layout, 93e519e checkout
+     - sign-off, 26 checks passed, routing and the last checks pending
+     - +10.6 (sign-off, SS)
+     - 0
+     - +6.3 func (FF), +6.3 shift (FF)
+     - 0
+     - 0 router (and 216 at the notch), 0 DRC
+     - 142,070
+     - 18,939
 
 Testbench and mutant runs are recorded in `mutants.rst <mutants.rst>`_.

@@ -121,7 +121,7 @@ area without the SRAMs.
      - 18,939
    * - `second whole sign-off run <signoff_second.rst>`_
      - fd0d64b layout, 93e519e checkout
-     - sign-off, 26 checks passed, routing and the last checks pending
+     - sign-off, PASS
      - +10.6 (sign-off, SS)
      - 0
      - +6.3 func (FF), +6.3 shift (FF)
@@ -129,5 +129,8 @@ area without the SRAMs.
      - 0 router (and 216 at the notch), 0 DRC
      - 142,070
      - 18,939
+
+``signoff.csv`` is written by the sign-off command with ``--record`` and
+holds the figures of the last whole run.
 
 Testbench and mutant runs are recorded in `mutants.rst <mutants.rst>`_.

@@ -48,12 +48,12 @@ sign-off went from +17.4 to +11.2 ps and hold from +6.2 to +6.3 ps.
 ================  ============  ==============================  ==============
 Figure            Before        Wider straps, whole-bump feeds  All the fixes
 ================  ============  ==============================  ==============
-VDD drop          4.75%         2.46%                           within 3%, pass
-VSS drop          7.91%         3.39%                           within 3%, pass
+VDD drop          4.75%         2.46%                           2.37%
+VSS drop          7.91%         3.39%                           2.51%
 VSS feeds         21 bumps      26 bumps                        29 bumps
 ================  ============  ==============================  ==============
 
 The middle column is ``--only ir`` on build folder ``build/signoff/ir2``
 (commit 0761d1f without the M9 offset), the last is the ir check of the
-second whole sign-off run (`its record <signoff_second.rst>`_), whose
-figures were not copied out before this record was committed.
+second whole sign-off run (`its record <signoff_second.rst>`_). Both
+worst points are now at filter bank 2, way 2.

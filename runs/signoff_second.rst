@@ -60,16 +60,29 @@ these verdicts, all PASS, in the order they came::
     PASS  constrained  19 of 19 items passed, 10106 s
     PASS  sdc          23 of 23 items passed, 10108 s
 
-antenna (the kit has no antenna rules), frozen and rebuilt were N/A. The
-port audits behind clocks, sdc, constrained and exceptions took 2 hours 48
-minutes, most of the run, against about an hour for everything else. The
-routing check started after them, and its verdict, with those of goals,
-faults, levels and record, had not come when this record was committed, so
-the run has no final verdict here and ``runs/signoff.csv`` is not written.
-The same layout, rebuilt from a clean checkout of 93e519e in the CI run,
-passed sign-off's routing check (5 of 5 items, 1,791 s) with no router
-violation, and its bench gave the goals' figures (index rate 100%, latency
-9 cycles).
+    PASS  routing      5 of 5 items passed, 10829 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS vrp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 3 hours 1 minute. The port audits behind clocks, sdc,
+constrained and exceptions took 2 hours 48 minutes of it, and the routing
+check came after them. It was run with ``--record``, which wrote
+``runs/signoff.csv`` (the record check is N/A on the run that writes it).
+
+==========================  ====================================================
+Figure                      Value
+==========================  ====================================================
+setup slack, ``func``       +10.6 ps (SS), +124.5 ps (TT), +184.9 ps (FF)
+hold slack, ``func``        +6.3 ps (FF), +12.1 ps (TT), +14.9 ps (SS)
+hold slack, ``shift``       the same as ``func``
+drop, VDD                   2.37%, 16.6 mV at u_filter.g_bank[2].g_way[2]
+drop, VSS                   2.51%, 17.5 mV at u_filter.g_bank[2].g_way[2]
+power at TT, workload       206.9 mW, of which SRAMs 165.2, clock 10.6, leakage 3.6
+clock slew at TT            39.3 ps (at most 60)
+port register skew, clk     17.7 ps from the mean (at most 45), SS
+clock skew, insertion       30.8 ps, 284.7 ps (SS)
+placed cells, cell area     142,070, 18,939 um²
+==========================  ====================================================
 
 Notes that the run gave and that stand as limits of what it judged: the
 SRAM timing views are typical only, so paths through them are estimates;
@@ -80,8 +93,8 @@ of the die's 588 windows; LVS traced metal and vias to the cells' pins, as
 the kit has no LVS deck; equivalence and the RTL comparison hold
 ``scan_en`` at 0.
 
-Figures from the sign-off checks of the CI run of 93e519e on the same
-layout:
+The CI run of 93e519e, which rebuilt the layout from a clean checkout,
+gave the same figures from its own sign-off checks:
 
 ==========================  ===================
 Figure                      Value

@@ -9,7 +9,8 @@ include model/model.mk
 
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all ci function flow-checks routed route-check route-check-fault signoff measures handoff doc-picture clean
+.PHONY: all ci function flow-checks routed route-check route-check-fault signoff measures handoff doc-picture clean \
+        b0 b0-route-check b0-measures b0-handoff
 
 all: gds check-floorplan picture
 
@@ -37,9 +38,11 @@ route-check: $(BUILD_DIR)/5_route.odb
 route-check-fault:
 	! tclsh flow/check_route.tcl tests/cases/route_markers_fault.txt signoff/pending
 
-# the project's own scripts for what sign-off does not cover, then the whole sign-off
-signoff: gds check-floorplan scan-flush xcheck measures
+# the project's own scripts for what sign-off does not cover, then the whole sign-off of A0
+# and of B0
+signoff: gds check-floorplan scan-flush xcheck measures b0 b0-route-check b0-measures
 	signoff run signoff/vrp.toml -j $(FLOW_THREADS)
+	signoff run signoff/vrp_b0.toml -j $(FLOW_THREADS)
 
 # Vt mix, hold buffers and utilization over the L on the final layout; the clock figures
 # are in $(REPORT_DIR)/6_final_clocks.txt
@@ -47,19 +50,67 @@ measures: $(BUILD_DIR)/6_final.odb
 	$(ROUTER_RUN) flow/measure.tcl > $(LOG_DIR)/6_measures.log 2>&1 || (tail -20 $(LOG_DIR)/6_measures.log; false)
 	@cat $(REPORT_DIR)/6_final_measures.txt $(REPORT_DIR)/6_final_clocks.txt
 
-# hand-off views in $(BUILD_DIR)/handoff: LEF, Liberty for each corner, netlist, SPEF, SDC and GDS
-HANDOFF_DIR = $(BUILD_DIR)/handoff
-handoff: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.gds
-	mkdir -p $(HANDOFF_DIR)
+# hand-off views of a build folder ($(1)) in $(1)/handoff: LEF, Liberty for each corner,
+# netlist, SPEF, SDC and GDS; $(2) are the constraints that time the views, $(3) those handed off
+define handoff_views
+	mkdir -p $(1)/handoff
 	for corner in slow fast; do \
-	    VIEW_CORNER=$$corner $(ROUTER_RUN) flow/handoff.tcl > $(LOG_DIR)/handoff_$$corner.log 2>&1 || \
-	        { tail -20 $(LOG_DIR)/handoff_$$corner.log; exit 1; }; \
+	    BUILD_DIR=$(1) VIEW_CORNER=$$$$corner VIEW_SDC="$(2)" $(ROUTER_RUN) flow/handoff.tcl \
+	        > $(1)/logs/handoff_$$$$corner.log 2>&1 || { tail -20 $(1)/logs/handoff_$$$$corner.log; exit 1; }; \
 	done
-	cp $(BUILD_DIR)/6_final.v $(HANDOFF_DIR)/vrp.v
-	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/vrp.spef
-	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/vrp.gds
-	cp constraints/*.sdc $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+	cp $(1)/6_final.v $(1)/handoff/vrp.v
+	cp $(1)/6_final.spef $(1)/handoff/vrp.spef
+	cp $(1)/6_final.gds $(1)/handoff/vrp.gds
+	cp $(3) $(1)/handoff/
+	ls -l $(1)/handoff
+endef
+
+A0_SDC = constraints/vrp_func.sdc constraints/vrp_shift.sdc constraints/vrp_common.sdc
+
+handoff: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.gds
+	$(call handoff_views,$(BUILD_DIR),constraints/vrp_func.sdc,$(A0_SDC))
+
+# B0: the hold and transition ECO, a script on the routed A0 database
+B0_DIR = build/vrp_b0
+
+$(B0_DIR)/logs $(B0_DIR)/reports:
+	mkdir -p $@
+
+$(B0_DIR)/6_final.inputs: $(BUILD_DIR)/6_final.odb eco/b0.tcl constraints/vrp_b0.sdc $(ROUTE_COMMON) FORCE \
+                          | $(B0_DIR)/logs
+	@sha256sum $(filter-out FORCE,$^) | cmp -s - $@ || sha256sum $(filter-out FORCE,$^) > $@
+
+$(B0_DIR)/6_final.odb: $(B0_DIR)/6_final.inputs | $(B0_DIR)/reports
+	BUILD_DIR=$(B0_DIR) ECO_START=$(BUILD_DIR) $(ROUTE_RUN) eco/b0.tcl > $(B0_DIR)/logs/6_eco.log 2>&1 || \
+	    (tail -20 $(B0_DIR)/logs/6_eco.log; false)
+	@grep '^eco' $(B0_DIR)/logs/6_eco.log
+
+$(B0_DIR)/6_final_gds.inputs: $(B0_DIR)/6_final.odb flow/merge_gds.py FORCE
+	@sha256sum $(filter-out FORCE,$^) | cmp -s - $@ || sha256sum $(filter-out FORCE,$^) > $@
+
+$(B0_DIR)/6_final.gds: $(B0_DIR)/6_final_gds.inputs
+	klayout -b -r flow/merge_gds.py -rd def_file=$(B0_DIR)/6_final.def -rd out=$@ \
+	    > $(B0_DIR)/logs/6_final_gds.log 2>&1 || (tail -20 $(B0_DIR)/logs/6_final_gds.log; false)
+
+$(B0_DIR)/6_final.v: $(B0_DIR)/6_final.odb flow/write_netlist.tcl
+	BUILD_DIR=$(B0_DIR) NETLIST_STAGE=6_final $(ROUTER_RUN) flow/write_netlist.tcl \
+	    > $(B0_DIR)/logs/6_final_netlist.log 2>&1 || (tail -20 $(B0_DIR)/logs/6_final_netlist.log; false)
+
+b0: $(B0_DIR)/6_final.gds
+
+# the ECO route's markers, against those that signoff/pending lists at the notch
+b0-route-check: $(B0_DIR)/6_final.odb
+	tclsh flow/check_route.tcl $(B0_DIR)/reports/eco_route_markers.txt signoff/pending
+
+# the same measures on B0, with the ECO's added, resized and moved cells
+b0-measures: $(B0_DIR)/6_final.odb
+	BUILD_DIR=$(B0_DIR) $(ROUTER_RUN) flow/measure.tcl > $(B0_DIR)/logs/6_measures.log 2>&1 || \
+	    (tail -20 $(B0_DIR)/logs/6_measures.log; false)
+	@cat $(B0_DIR)/reports/6_final_measures.txt $(B0_DIR)/reports/eco_changes.txt
+
+# B0's hand-off views, timed with B0's constraints
+b0-handoff: $(B0_DIR)/6_final.odb $(B0_DIR)/6_final.v $(B0_DIR)/6_final.gds
+	$(call handoff_views,$(B0_DIR),constraints/vrp_func.sdc constraints/vrp_b0.sdc,$(A0_SDC) constraints/vrp_b0.sdc)
 
 # the small picture in the README, from the final layout
 doc-picture: final

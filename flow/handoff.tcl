@@ -20,7 +20,9 @@ foreach memory $memories {
 read_db $build/6_final.odb
 read_spef $build/6_final.spef
 set ::clock_tree_built 1
-read_sdc constraints/vrp_func.sdc
+foreach sdc $::env(VIEW_SDC) {
+    read_sdc $sdc
+}
 
 # The block's own port environment stays out of the view, since the top brings its own
 # drivers and loads.

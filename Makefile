@@ -55,8 +55,8 @@ measures: $(BUILD_DIR)/6_final.odb
 define handoff_views
 	mkdir -p $(1)/handoff
 	for corner in slow fast; do \
-	    BUILD_DIR=$(1) VIEW_CORNER=$$$$corner VIEW_SDC="$(2)" $(ROUTER_RUN) flow/handoff.tcl \
-	        > $(1)/logs/handoff_$$$$corner.log 2>&1 || { tail -20 $(1)/logs/handoff_$$$$corner.log; exit 1; }; \
+	    BUILD_DIR=$(1) VIEW_CORNER=$$corner VIEW_SDC="$(2)" $(ROUTER_RUN) flow/handoff.tcl \
+	        > $(1)/logs/handoff_$$corner.log 2>&1 || { tail -20 $(1)/logs/handoff_$$corner.log; exit 1; }; \
 	done
 	cp $(1)/6_final.v $(1)/handoff/vrp.v
 	cp $(1)/6_final.spef $(1)/handoff/vrp.spef

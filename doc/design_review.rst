@@ -108,9 +108,9 @@ Serious findings
        about 2,000 buffers near the 3% limit, in crowded pin channels.
      - SRAM clocks hung about 50 ps ahead of their drivers; A0 repaired to
        B0's figures; 4% spread whitespace.
-     - hold buffers on the final A0 layout by the measure script
-       (``make measures``); the ECO's added and moved counts are open until
-       B0 is built
+     - hold buffers by the measure script on A0 (``make measures``, 6,869,
+       2.32% of cell area) and on B0 (``make b0-measures``, 7,027, 2.37%);
+       the ECO added 158 cells and moved none (``make b0``, B0 ECO record)
 
 Moderate findings
 -----------------
@@ -238,3 +238,9 @@ Changes after the review
        stay met.
      - global routing report (0 overflow, M6 29% and M7 16% used),
        sign-off slack (power grid record)
+   * - The B0 ECO repairs hold to 5 ps over B0's uncertainty, as every A0
+       repair does, and only at ends that miss that margin.
+     - Padding every end near the margin took 3,054 cells (2.05% of the
+       instances, against 3%), 2,449 of them on scan inputs. Only the 147
+       ends under the margin took 158 cells, and no A0 cell moved.
+     - ``make b0`` and the B0 sign-off frozen check (B0 ECO record)

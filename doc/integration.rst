@@ -74,3 +74,21 @@ After each core reset the block copies ``CREDITS`` from the AXI4-Lite
 registers. The count must not exceed the L2 queue's entries for each
 channel. A change of ``CREDITS`` takes effect only through ``CONTROL.apply``,
 which waits until the block is empty.
+
+Steppings and views
+-------------------
+
+Two routed databases are delivered. A0 is timed with 5 ps of hold
+uncertainty and a 160 ps transition limit (120 ps on clock nets); B0, made
+from A0 by a hold ECO, with 10 ps and 120 ps on every net. Both have the
+same outline, pins, SRAM places and clock trees, so the top's floorplan and
+clock balance serve either. ``make handoff`` and ``make b0-handoff`` write
+each stepping's views: LEF, Liberty for the slow and fast corners (each
+written in a session of its own, without the block's own port drivers and
+loads), netlist, SPEF, SDC and GDS.
+
+The LEF is the 273.24 × 205.20 um bounding box, and its obstructions cover
+the notch on every layer from the wells up to M9. The kit's technology file
+defines no overlap layer, so the view cannot describe the L. The top must
+take the notch's corner, x from 164.16 um and y from 113.40 um, off the
+block's obstruction before it places the data TLB there.

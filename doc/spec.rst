@@ -856,3 +856,32 @@ The 50 ps added between the two clocks is the largest skew that the core
 top may leave between the two clock pins (Integration notes, Clocks). A0 is
 repaired to the B0 stepping's hold and transition figures, so that the ECO
 has little left to mend.
+
+B0 stepping
+~~~~~~~~~~~
+
+The B0 stepping takes the foundry's aging and correlation update, which
+lands after netlist freeze. Its constraints add ``constraints/vrp_b0.sdc``
+to each mode's own file:
+
+=====================================  ==========================  ==========================
+Figure                                 A0                          B0
+=====================================  ==========================  ==========================
+hold uncertainty                       5 ps                        10 ps
+hold uncertainty, ``clk``-``lite_clk`` 55 ps                       60 ps
+maximum transition                     160 ps; 120 ps on clocks    120 ps on every net
+=====================================  ==========================  ==========================
+
+B0 is made by an ECO on the routed A0 database (``eco/b0.tcl``, run by
+``make b0``), and the RTL, the A0 scripts and the A0 database stay as they
+are. The ECO locks every A0 cell, repairs transition and then hold at the
+ends that miss 5 ps of hold slack over B0's uncertainty, with hold cells
+alone, and routes again only the nets that reach a new cell. The SRAMs,
+ports, pins, outline and clock trees are frozen, and no A0 cell may move.
+The ECO may add at most 3% of the instances and move at most 2%, must not
+lose setup slack or raise the SLVT share above 35% of cells, and must leave
+hold buffers under 7% of the cell area. Its netlist stays equivalent to the
+frozen RTL. Sign-off of B0 (``signoff/vrp_b0.toml``) holds the ECO to the
+frozen items, the added and moved shares and A0's setup slack through its
+frozen table and goals; ``make b0-measures`` gives the SLVT and hold-buffer
+shares.

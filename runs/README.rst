@@ -129,6 +129,26 @@ area without the SRAMs.
      - 0 router (and 216 at the notch), 0 DRC
      - 142,070
      - 18,939
+   * - `B0 ECO, every end near the 5 ps margin padded <eco_b0.rst>`_
+     - 31b7953, working tree
+     - B0 ECO, routed and extracted
+     - 0 (worst +13.0)
+     - 0
+     - +8.3 (B0's 10 ps)
+     - not run (incremental)
+     - 0, and 216 at the notch
+     - 3,054 added
+     - not recorded
+   * - `B0 ECO, only ends under the margin <eco_b0.rst>`_
+     - 31b7953
+     - B0 ECO, routed and extracted
+     - 0 (worst +13.0)
+     - 0
+     - +5.1 (B0's 10 ps)
+     - not run (incremental)
+     - 0, and 216 at the notch
+     - 158 added, 142,228
+     - 18,948
 
 ``signoff.csv`` is written by the sign-off command with ``--record`` and
 holds the figures of the last whole run.

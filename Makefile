@@ -1,6 +1,9 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
+# the B0 stepping's build folder, beside A0's
+B0_DIR = build/vrp_b0
+
 include tools/tools.mk
 include tools/sim.mk
 include tools/equiv.mk
@@ -10,7 +13,7 @@ include model/model.mk
 SIGNOFF_OUT = build/signoff
 
 .PHONY: all ci function flow-checks routed route-check route-check-fault signoff measures handoff doc-picture clean \
-        b0 b0-route-check b0-measures b0-handoff
+        b0 b0-route-check b0-frozen b0-measures b0-handoff
 
 all: gds check-floorplan picture
 
@@ -22,7 +25,8 @@ function:
 ci: function flow-checks
 
 flow-checks: early check-floorplan check-floorplan-fault routed route-check route-check-fault \
-             equivalence equivalence-fault scan-flush scan-flush-fault xcheck xcheck-fault
+             equivalence equivalence-fault scan-flush scan-flush-fault xcheck xcheck-fault \
+             b0-route-check b0-frozen b0-scan-flush b0-xcheck
 
 # Sign-off's placement, macro, grid, routing and slack checks on the routed layout. Negative
 # slack, an unrouted net, an illegal macro or an unconnected supply fails it, unless
@@ -40,7 +44,7 @@ route-check-fault:
 
 # the project's own scripts for what sign-off does not cover, then the whole sign-off of A0
 # and of B0
-signoff: gds check-floorplan scan-flush xcheck measures b0 b0-route-check b0-measures
+signoff: gds check-floorplan scan-flush xcheck measures b0 b0-route-check b0-scan-flush b0-xcheck b0-measures
 	signoff run signoff/vrp.toml -j $(FLOW_THREADS)
 	signoff run signoff/vrp_b0.toml -j $(FLOW_THREADS)
 
@@ -71,7 +75,6 @@ handoff: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.gd
 	$(call handoff_views,$(BUILD_DIR),constraints/vrp_func.sdc,$(A0_SDC))
 
 # B0: the hold and transition ECO, a script on the routed A0 database
-B0_DIR = build/vrp_b0
 
 $(B0_DIR)/logs $(B0_DIR)/reports:
 	mkdir -p $@
@@ -101,6 +104,11 @@ b0: $(B0_DIR)/6_final.gds
 # the ECO route's markers, against those that signoff/pending lists at the notch
 b0-route-check: $(B0_DIR)/6_final.odb
 	tclsh flow/check_route.tcl $(B0_DIR)/reports/eco_route_markers.txt signoff/pending
+
+# sign-off's frozen check of B0 against A0: ports, pins, outline, clock trees, logic and
+# the place of every A0 cell
+b0-frozen: $(B0_DIR)/6_final.odb
+	signoff run signoff/vrp_b0.toml --only frozen --out $(SIGNOFF_OUT)/vrp_b0.frozen -j $(FLOW_THREADS)
 
 # the same measures on B0, with the ECO's added, resized and moved cells
 b0-measures: $(B0_DIR)/6_final.odb

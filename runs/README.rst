@@ -149,8 +149,19 @@ area without the SRAMs.
      - 0, and 216 at the notch
      - 158 added, 142,228
      - 18,948
+   * - `B0 whole sign-off run <eco_b0.rst>`_
+     - 31b7953
+     - sign-off, PASS
+     - +10.6 (sign-off, SS)
+     - 0
+     - +3.8 func (FF), +3.8 shift (FF), at 10 ps
+     - 0
+     - 0 router (and 216 at the notch), 0 DRC
+     - 142,228
+     - 18,948
 
 ``signoff.csv`` is written by the sign-off command with ``--record`` and
-holds the figures of the last whole run.
+holds the figures of the last whole run of each configuration, ``vrp``
+(A0) and ``vrp_b0``.
 
 Testbench and mutant runs are recorded in `mutants.rst <mutants.rst>`_.

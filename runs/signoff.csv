@@ -15,3 +15,21 @@ vrp,setup_slack_ns,0.010573
 vrp,synth_cells,105410
 vrp,timed_endpoints,82776
 vrp,wire_length_um,1.06544e+06
+vrp_b0,bench_cycles,4973
+vrp_b0,bench_index_rate_pct,100
+vrp_b0,bench_miss_latency_cycles,9
+vrp_b0,cell_area_um2,18948.4
+vrp_b0,core_area_um2,55040.1
+vrp_b0,die_area_um2,56068.8
+vrp_b0,eco_added_pct,0.111089
+vrp_b0,eco_moved_pct,0
+vrp_b0,excepted_endpoints,8
+vrp_b0,exceptions,6
+vrp_b0,hold_slack_ns,0.003824
+vrp_b0,max_delays_ns,0.9
+vrp_b0,period_ns,0.9
+vrp_b0,power_mw,206.899
+vrp_b0,setup_slack_ns,0.010612
+vrp_b0,synth_cells,105410
+vrp_b0,timed_endpoints,82776
+vrp_b0,wire_length_um,1.06554e+06

@@ -102,3 +102,7 @@ min = 99
 [[goal]]
 figure = "bench_miss_latency_cycles"   # index line in to miss request out, uncontended
 max = 12
+
+[[goal]]
+figure = "die_area_um2"             # the outline fixed at RTL freeze: 60% over the L, a 273.24 x 205.20 um box
+max = 56069

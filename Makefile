@@ -42,11 +42,15 @@ route-check: $(BUILD_DIR)/5_route.odb
 route-check-fault:
 	! tclsh flow/check_route.tcl tests/cases/route_markers_fault.txt signoff/pending
 
-# the project's own scripts for what sign-off does not cover, then the whole sign-off of A0
-# and of B0
+# The project's own scripts for what sign-off does not cover, then the whole sign-off of A0
+# and of B0 against the release bars. A run with --record renews runs/signoff.csv instead
+# (make signoff SIGNOFF_BARS=--record), which a release run only compares with.
+SIGNOFF_BARS ?= --release
+SIGNOFF_JOBS ?= 8
+
 signoff: gds check-floorplan scan-flush xcheck measures b0 b0-route-check b0-scan-flush b0-xcheck b0-measures
-	signoff run signoff/vrp.toml -j $(FLOW_THREADS)
-	signoff run signoff/vrp_b0.toml -j $(FLOW_THREADS)
+	signoff run signoff/vrp.toml $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS)
+	signoff run signoff/vrp_b0.toml $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS)
 
 # Vt mix, hold buffers and utilization over the L on the final layout; the clock figures
 # are in $(REPORT_DIR)/6_final_clocks.txt

@@ -12,7 +12,8 @@ include model/model.mk
 
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all ci function flow-checks routed route-check route-check-fault signoff measures handoff doc-picture clean \
+.PHONY: all ci function flow-checks routed route-check route-check-fault signoff measures cell-account path-report \
+        handoff doc-picture clean \
         b0 b0-route-check b0-frozen b0-measures b0-handoff
 
 all: gds check-floorplan picture
@@ -57,6 +58,28 @@ signoff: gds check-floorplan scan-flush xcheck measures b0 b0-route-check b0-sca
 measures: $(BUILD_DIR)/6_final.odb
 	$(ROUTER_RUN) flow/measure.tcl > $(LOG_DIR)/6_measures.log 2>&1 || (tail -20 $(LOG_DIR)/6_measures.log; false)
 	@cat $(REPORT_DIR)/6_final_measures.txt $(REPORT_DIR)/6_final_clocks.txt
+
+# where the placed cells come from, by kind and by stage, against the synthesized netlist
+cell-account: $(BUILD_DIR)/6_final.odb
+	tclsh flow/cell_account.tcl $(BUILD_DIR) > $(REPORT_DIR)/6_final_cell_account.txt
+	@cat $(REPORT_DIR)/6_final_cell_account.txt
+
+# The worst setup, hold and crossing paths of the last whole sign-off run of A0, from its
+# own database and parasitics, one corner and mode a session, for the run records.
+PATH_RUN = $(SIGNOFF_OUT)/vrp
+PATH_UNITS = u_uop_queue u_idx_buffer u_extract u_agu u_coalesce u_filter u_miss_table u_complete u_csr
+# registered way-hit to the miss table, allocation, and the coalescer's compares
+PATH_PAIRS = u_filter.lk_* u_miss_table.* u_miss_table.* u_miss_table.allocated* u_agu.a1_* u_coalesce.c1_*
+path-report:
+	rm -f $(PATH_RUN)/paths_*.txt
+	for job in "SS func" "FF func" "SS shift" "FF shift"; do \
+	    set -- $$job; \
+	    units=$$([ "$$job" = "SS func" ] && echo "$(PATH_UNITS)"); \
+	    pairs=$$([ "$$job" = "SS func" ] && echo "$(PATH_PAIRS)"); \
+	    SIGNOFF_RUN=$(PATH_RUN) CORNER=$$1 MODE_SDC=constraints/vrp_$$2.sdc PATH_REPORT=$(PATH_RUN)/paths_$$1_$$2.txt \
+	        PATH_UNITS="$$units" PATH_PAIRS="$$pairs" openroad -no_splash -threads 2 -exit flow/path_report.tcl > $(PATH_RUN)/paths_$$1_$$2.log 2>&1 || \
+	        { tail -20 $(PATH_RUN)/paths_$$1_$$2.log; exit 1; }; \
+	done
 
 # hand-off views of a build folder ($(1)) in $(1)/handoff: LEF, Liberty for each corner,
 # netlist, SPEF, SDC and GDS; $(2) are the constraints that time the views, $(3) those handed off

@@ -24,6 +24,13 @@ LANES      16 or 8  element addresses formed a cycle
 A micro-op has 16 elements, so with ``LANES = 8`` the extract and address
 stages take two cycles for each micro-op with elements in both halves.
 
+The block was planned at about 80,000 instances. At ``LANES = 8`` synthesis
+gives 105,410 cells and the 26 SRAMs, 32% over the plan. The difference lies
+in the miss table, whose per-entry state for 256 lines (allocated,
+requested, filled, held, named and the last-reference order) and free
+bitmaps are held in flops, about 38,000 cells against the smaller table
+that the plan assumed (runs, Trial synthesis and the choice of LANES).
+
 Clocks and modes
 ----------------
 

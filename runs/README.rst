@@ -169,6 +169,16 @@ area without the SRAMs.
      - 0 router (and 216 at the notch), 0 DRC
      - 142,070 A0, 142,228 B0
      - 18,939 A0, 18,948 B0
+   * - `release 1.0 sign-off run, A0 and B0, with the release bars <release_1_0.rst>`_
+     - f3db4da
+     - sign-off, PASS (A0 and B0)
+     - +10.6 A0, +10.6 B0 (sign-off, SS)
+     - 0
+     - +6.3 A0 at 5 ps, +3.8 B0 at 10 ps (FF)
+     - 0
+     - 0 router (and 216 at the notch), 0 DRC
+     - 142,070 A0, 142,228 B0
+     - 18,939 A0, 18,948 B0
 
 ``signoff.csv`` is written by the sign-off command with ``--record`` and
 holds the figures of the last whole run of each configuration, ``vrp``

@@ -871,13 +871,13 @@ The B0 stepping takes the foundry's aging and correlation update, which
 lands after netlist freeze. Its constraints add ``constraints/vrp_b0.sdc``
 to each mode's own file:
 
-=====================================  ==========================  ==========================
-Figure                                 A0                          B0
-=====================================  ==========================  ==========================
-hold uncertainty                       5 ps                        10 ps
-hold uncertainty, ``clk``-``lite_clk`` 55 ps                       60 ps
-maximum transition                     160 ps; 120 ps on clocks    120 ps on every net
-=====================================  ==========================  ==========================
+=======================================  ==========================  ==========================
+Figure                                   A0                          B0
+=======================================  ==========================  ==========================
+hold uncertainty                         5 ps                        10 ps
+hold uncertainty, ``clk``-``lite_clk``   55 ps                       60 ps
+maximum transition                       160 ps; 120 ps on clocks    120 ps on every net
+=======================================  ==========================  ==========================
 
 B0 is made by an ECO on the routed A0 database (``eco/b0.tcl``, run by
 ``make b0``), and the RTL, the A0 scripts and the A0 database stay as they

@@ -85,7 +85,16 @@ same outline, pins, SRAM places and clock trees, so the top's floorplan and
 clock balance serve either. ``make handoff`` and ``make b0-handoff`` write
 each stepping's views: LEF, Liberty for the slow and fast corners (each
 written in a session of its own, without the block's own port drivers and
-loads), netlist, SPEF, SDC and GDS.
+loads), netlist, SPEF, SDC and GDS. In A0's views, written after the CI run
+of e2cf2eb on a replaced machine, the outputs' clock-to-output delays range
+from 200.4 to 305.4 ps in the fast view and from 331.0 to 552.7 ps in the
+slow one, so each view holds its own corner's delays.
+
+At FF the block's worst hold slack is +6.3 ps at A0 over 5 ps of
+uncertainty, and +3.8 ps at B0 over 10 ps (release run of f3db4da). A top
+that times the block flat, with its own parasitics at the boundary, should
+read hold on the boundary registers again there rather than take these
+margins as its own.
 
 The LEF is the 273.24 × 205.20 um bounding box, and its obstructions cover
 the notch on every layer from the wells up to M9. The kit's technology file

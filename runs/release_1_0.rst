@@ -287,3 +287,17 @@ faults checks have nothing to judge on a flat block with no partition and
 no listed fault. The DRC deck checked a fifth of the die (above). SRAM
 timing and power rest on typical-only views and are estimates. The models
 (``make model``) were not rerun.
+
+Repeated on a replaced machine
+------------------------------
+
+The machine of the release run was replaced before this record landed. On
+the new one, CI of e2cf2eb (a clean clone, empty HOME; e2cf2eb adds only
+records, documents and two record scripts to f3db4da) passed in 21 minutes
+(1,258 s), and its sign-off slice gave the same figures: setup +10.573 ps,
+hold +6.315 ps, die area 56,069 um2, wire length 1.0654e6 um, SCAN PASS on
+16 chains. ``make handoff`` in that clone (38 s) wrote A0's views with
+the same sizes as in the table above. The clock-to-output delays in
+``vrp_fast.lib`` range from 200.4 to 305.4 ps and in ``vrp_slow.lib``
+from 331.0 to 552.7 ps: the fast view holds the fast corner's delays, not
+the slow ones that a session with both corners loaded would give it.

@@ -3,6 +3,7 @@
   "files": [
     "rtl/vrp_reset_sync.v",
     "rtl/vrp_clock_gate.v",
+    "rtl/vrp_sram_clock_gate.v",
     "rtl/vrp_sram_64x256.v",
     "rtl/vrp_sram_64x28.v",
     "rtl/vrp_rf_128x64.v",

@@ -47,6 +47,7 @@ module vrp_complete (
             end
             vrp_rf_64x64 u_row (
                 .clk           (clk),
+                .test_en       (scan_en),
                 .write_enable  (map_valid & |map_lane_valid[4 * bank +: 4]),
                 .write_address (map_tag),
                 .write_data    (write_data),

@@ -129,6 +129,7 @@ module vrp_filter (
     wire [1:0]    retire_request;
     wire [3:0]    source_request = {retire_request, insert_request};
     wire [99:0]   source_line;
+    wire [3:0]    source_present;
     reg  [3:0]    source_waited;
     reg  [3:0]    source_grant;
 
@@ -194,6 +195,7 @@ module vrp_filter (
             reg  [63:0]  full;
             reg  [319:0] bank_overflow_inserts;
             reg  [319:0] bank_overflow_retires;
+            reg          pending_seen;
 
             // arbitration
             wire [1:0]   look_request;
@@ -339,14 +341,35 @@ module vrp_filter (
             wire [3:0]   way_write = {4{sweep_write}} | write_way;
             wire [3:0]   way_enable = way_write | {4{bank_free & (look_any | insert_any | retire_any)}};
 
+            // way clock enable
+            // The exact way_enable comes from the read data and the arbitration, too late for
+            // the clock gate, so the gate takes a superset from flops: the sweep, a write in
+            // flight, an insert or retire held for this bank, or pending_seen, which covers every
+            // set pending now because a set becomes pending only by a write (lookups read only
+            // pending sets). sweep_busy enters as the flop itself, so the sweep's first set is
+            // written however short the reset was.
+            wire [3:0]   source_here;
+
+            for (k = 0; k < 4; k = k + 1) begin : g_present
+                assign source_here[k] = source_present[k] & (source_line[k*25 +: 2] == BANK);
+            end
+
+            wire         clock_enable = sweep_busy | write_busy | pending_seen | (|source_here);
+
+            always @(posedge clk) begin
+                pending_seen <= (|pending) | write_busy;
+            end
+
             for (w = 0; w < 4; w = w + 1) begin : g_way
                 vrp_sram_64x28 u_way (
-                    .clk   (clk),
-                    .ce    (way_enable[w]),
-                    .we    (way_write[w]),
-                    .addr  (address),
-                    .wdata (write_data),
-                    .rdata (way_rdata[(b*4+w)*28 +: 28])
+                    .clk          (clk),
+                    .test_en      (scan_en),
+                    .clock_enable (clock_enable),
+                    .ce           (way_enable[w]),
+                    .we           (way_write[w]),
+                    .addr         (address),
+                    .wdata        (write_data),
+                    .rdata        (way_rdata[(b*4+w)*28 +: 28])
                 );
             end
 
@@ -357,6 +380,7 @@ module vrp_filter (
                 if (!rst) begin
                     assert (!(write_busy && (look_now || update_now)));
                     assert (!(&inserts_ahead));
+                    assert ((way_enable & ~{4{clock_enable}}) == 4'd0) else $error("bank %0d accessed with its clock gated", b);
                     if (look_now) begin
                         assert (!(write_busy && write_set == read_set));
                     end
@@ -495,6 +519,7 @@ module vrp_filter (
             wire         ready_next = ahead_next | (ports_enabled & ((source_grant[k] & ~ahead & early_ok) | (counted_now & ~early)));
 
             assign insert_request[k] = valid & ~younger & ~busy & ~counted & ~blocked & barrier_active & mine;
+            assign source_present[k] = valid;
             assign insert_ahead[k] = ahead;
             assign insert_outstanding[k] = ((valid & ~younger & mine) | busy) & ~counted & ~counted_now;
             assign insert_last_now[k] = counted_now & busy_last;
@@ -600,6 +625,7 @@ module vrp_filter (
             wire         spare_next = head_free ? spare_valid & take : spare_valid | take;
 
             assign retire_request[k] = head_valid & ~head_busy;
+            assign source_present[k+2] = head_valid;
             assign source_line[(k+2)*25 +: 25] = head_line;
             assign sct_ret_ready[k] = ready;
             assign retire_valid_any[k] = head_valid | spare_valid;

@@ -132,40 +132,54 @@ module vrp_idx_buffer (
     wire [511:0] write_data0 = hold_valid[0] ? hold_line0 : in_line;
     wire [511:0] write_data1 = hold_valid[1] ? hold_line1 : in_line;
 
+    // Each pair's clock gate takes a superset of its access from flops alone, since the
+    // exact enable leaves too little of the cycle for the gate's setup. A read needs the
+    // pair's output free, the pair at the read number and a line not yet read.
+    wire [1:0]   read_may = {~out_valid[1] & read_number[0], ~out_valid[0] & ~read_number[0]} & {2{read_arrived}};
+    wire [1:0]   clock_enable = hold_valid | in_for_pair | read_may;
+
     vrp_sram_64x256 u_bank0_lo (
-        .clk   (clk),
-        .ce    (read_enable[0] | write_enable[0]),
-        .we    (write_enable[0]),
-        .addr  (address0),
-        .wdata (write_data0[255:0]),
-        .rdata (pair_data0[255:0])
+        .clk          (clk),
+        .test_en      (scan_en),
+        .clock_enable (clock_enable[0]),
+        .ce           (read_enable[0] | write_enable[0]),
+        .we           (write_enable[0]),
+        .addr         (address0),
+        .wdata        (write_data0[255:0]),
+        .rdata        (pair_data0[255:0])
     );
 
     vrp_sram_64x256 u_bank0_hi (
-        .clk   (clk),
-        .ce    (read_enable[0] | write_enable[0]),
-        .we    (write_enable[0]),
-        .addr  (address0),
-        .wdata (write_data0[511:256]),
-        .rdata (pair_data0[511:256])
+        .clk          (clk),
+        .test_en      (scan_en),
+        .clock_enable (clock_enable[0]),
+        .ce           (read_enable[0] | write_enable[0]),
+        .we           (write_enable[0]),
+        .addr         (address0),
+        .wdata        (write_data0[511:256]),
+        .rdata        (pair_data0[511:256])
     );
 
     vrp_sram_64x256 u_bank1_lo (
-        .clk   (clk),
-        .ce    (read_enable[1] | write_enable[1]),
-        .we    (write_enable[1]),
-        .addr  (address1),
-        .wdata (write_data1[255:0]),
-        .rdata (pair_data1[255:0])
+        .clk          (clk),
+        .test_en      (scan_en),
+        .clock_enable (clock_enable[1]),
+        .ce           (read_enable[1] | write_enable[1]),
+        .we           (write_enable[1]),
+        .addr         (address1),
+        .wdata        (write_data1[255:0]),
+        .rdata        (pair_data1[255:0])
     );
 
     vrp_sram_64x256 u_bank1_hi (
-        .clk   (clk),
-        .ce    (read_enable[1] | write_enable[1]),
-        .we    (write_enable[1]),
-        .addr  (address1),
-        .wdata (write_data1[511:256]),
-        .rdata (pair_data1[511:256])
+        .clk          (clk),
+        .test_en      (scan_en),
+        .clock_enable (clock_enable[1]),
+        .ce           (read_enable[1] | write_enable[1]),
+        .we           (write_enable[1]),
+        .addr         (address1),
+        .wdata        (write_data1[511:256]),
+        .rdata        (pair_data1[511:256])
     );
 
     // control
@@ -212,6 +226,7 @@ module vrp_idx_buffer (
             assert (!line_release || head_valid);
             assert ((hold_valid & read_enable) == 2'b00);
             assert ((hold_valid & in_for_pair) == 2'b00);
+            assert (((read_enable | write_enable) & ~clock_enable) == 2'b00);
             assert (arrive_count - read_number <= 8'd128);
             assert (read_number - head_next <= 8'd2);
         end

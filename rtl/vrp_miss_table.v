@@ -449,6 +449,7 @@ module vrp_miss_table (
     // line memories, even and odd ids
     vrp_rf_128x64 u_lines_even (
         .clk           (clk),
+        .test_en       (scan_en),
         .write_enable  (write_valid[0]),
         .write_address (write_index[6:0]),
         .write_data    ({5'd0, write_word[58:0]}),
@@ -460,6 +461,7 @@ module vrp_miss_table (
 
     vrp_rf_128x64 u_lines_odd (
         .clk           (clk),
+        .test_en       (scan_en),
         .write_enable  (write_valid[1]),
         .write_address (write_index[13:7]),
         .write_data    ({5'd0, write_word[117:59]}),

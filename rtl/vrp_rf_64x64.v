@@ -1,5 +1,6 @@
 module vrp_rf_64x64 (
     input  wire          clk,
+    input  wire          test_en,
     input  wire          write_enable,
     input  wire [5:0]    write_address,
     input  wire [63:0]   write_data,
@@ -9,10 +10,27 @@ module vrp_rf_64x64 (
     output wire [63:0]   read_data
 );
 
-    // both ports on one clock
+    wire write_clk;
+    wire read_clk;
+
+    // each port's clock runs only in the cycles that use the port
+    vrp_sram_clock_gate u_write_gate (
+        .clk     (clk),
+        .en      (write_enable),
+        .test_en (test_en),
+        .gclk    (write_clk)
+    );
+
+    vrp_sram_clock_gate u_read_gate (
+        .clk     (clk),
+        .en      (read_enable),
+        .test_en (test_en),
+        .gclk    (read_clk)
+    );
+
     fakeregfile_64x64 u_ram (
-        .wclk      (clk),
-        .rclk      (clk),
+        .wclk      (write_clk),
+        .rclk      (read_clk),
         .wen_in    (write_enable),
         .ren_in    (read_enable),
         .waddr_in  (write_address),

@@ -1,39 +1,36 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
-# the B0 stepping's build folder, beside A0's
-B0_DIR = build/vrp_b0
-
 include tools/tools.mk
 include tools/sim.mk
 include tools/equiv.mk
 include tools/dft.mk
+-include tools/sram_clock.mk
 include model/model.mk
 
 SIGNOFF_OUT = build/signoff
 
 .PHONY: all ci function flow-checks routed route-check route-check-fault signoff measures cell-account path-report \
-        handoff doc-picture clean \
-        b0 b0-route-check b0-frozen b0-measures b0-handoff
+        handoff enables doc-picture clean
 
 all: gds check-floorplan picture
 
 # lock, design, testbench, coverage and mutants, as CI runs them
 function:
-	signoff run signoff/vrp.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(FLOW_THREADS)
+	signoff run signoff/vrp_c0.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j $(FLOW_THREADS)
 
 # the flow checks run beside the function checks (make -j2 ci)
 ci: function flow-checks
 
 flow-checks: early check-floorplan check-floorplan-fault routed route-check route-check-fault \
              equivalence equivalence-fault scan-flush scan-flush-fault xcheck xcheck-fault \
-             b0-route-check b0-frozen b0-scan-flush b0-xcheck
+             sram-clock sram-clock-fault
 
 # Sign-off's placement, macro, grid, routing and slack checks on the routed layout. Negative
 # slack, an unrouted net, an illegal macro or an unconnected supply fails it, unless
 # signoff/pending lists it.
 routed: $(BUILD_DIR)/6_final.odb
-	signoff run signoff/vrp.toml --only placement,macros,grid,routing,slack --out $(SIGNOFF_OUT)/vrp.routed \
+	signoff run signoff/vrp_c0.toml --only placement,macros,grid,routing,slack --out $(SIGNOFF_OUT)/vrp_c0.routed \
 	    -j $(FLOW_THREADS)
 
 # the router's own markers, against those that signoff/pending lists at the notch
@@ -43,15 +40,14 @@ route-check: $(BUILD_DIR)/5_route.odb
 route-check-fault:
 	! tclsh flow/check_route.tcl tests/cases/route_markers_fault.txt signoff/pending
 
-# The project's own scripts for what sign-off does not cover, then the whole sign-off of A0
-# and of B0 against the release bars. A run with --record renews runs/signoff.csv instead
+# The project's own scripts for what sign-off does not cover, then the whole sign-off of C0
+# against the release bars. A run with --record renews runs/signoff.csv instead
 # (make signoff SIGNOFF_BARS=--record), which a release run only compares with.
 SIGNOFF_BARS ?= --release
 SIGNOFF_JOBS ?= 8
 
-signoff: gds check-floorplan scan-flush xcheck measures b0 b0-route-check b0-scan-flush b0-xcheck b0-measures
-	signoff run signoff/vrp.toml $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS)
-	signoff run signoff/vrp_b0.toml $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS)
+signoff: gds check-floorplan scan-flush xcheck sram-clock measures enables
+	signoff run signoff/vrp_c0.toml $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS)
 
 # Vt mix, hold buffers and utilization over the L on the final layout; the clock figures
 # are in $(REPORT_DIR)/6_final_clocks.txt
@@ -59,14 +55,19 @@ measures: $(BUILD_DIR)/6_final.odb
 	$(ROUTER_RUN) flow/measure.tcl > $(LOG_DIR)/6_measures.log 2>&1 || (tail -20 $(LOG_DIR)/6_measures.log; false)
 	@cat $(REPORT_DIR)/6_final_measures.txt $(REPORT_DIR)/6_final_clocks.txt
 
+# setup slack at the SRAM enables and at their clock gates, slow corner, extracted
+enables: $(BUILD_DIR)/6_final.odb
+	$(ROUTER_RUN) flow/enable_screen.tcl > $(LOG_DIR)/6_enables.log 2>&1 || (tail -20 $(LOG_DIR)/6_enables.log; false)
+	@head -12 $(REPORT_DIR)/6_final_enables.txt
+
 # where the placed cells come from, by kind and by stage, against the synthesized netlist
 cell-account: $(BUILD_DIR)/6_final.odb
 	tclsh flow/cell_account.tcl $(BUILD_DIR) > $(REPORT_DIR)/6_final_cell_account.txt
 	@cat $(REPORT_DIR)/6_final_cell_account.txt
 
-# The worst setup, hold and crossing paths of the last whole sign-off run of A0, from its
+# The worst setup, hold and crossing paths of the last whole sign-off run of C0, from its
 # own database and parasitics, one corner and mode a session, for the run records.
-PATH_RUN = $(SIGNOFF_OUT)/vrp
+PATH_RUN = $(SIGNOFF_OUT)/vrp_c0
 PATH_UNITS = u_uop_queue u_idx_buffer u_extract u_agu u_coalesce u_filter u_miss_table u_complete u_csr
 # registered way-hit to the miss table, allocation, and the coalescer's compares
 PATH_PAIRS = u_filter.lk_* u_miss_table.* u_miss_table.* u_miss_table.allocated* u_agu.a1_* u_coalesce.c1_*
@@ -76,7 +77,7 @@ path-report:
 	    set -- $$job; \
 	    units=$$([ "$$job" = "SS func" ] && echo "$(PATH_UNITS)"); \
 	    pairs=$$([ "$$job" = "SS func" ] && echo "$(PATH_PAIRS)"); \
-	    SIGNOFF_RUN=$(PATH_RUN) CORNER=$$1 MODE_SDC=constraints/vrp_$$2.sdc PATH_REPORT=$(PATH_RUN)/paths_$$1_$$2.txt \
+	    SIGNOFF_RUN=$(PATH_RUN) CORNER=$$1 MODE_SDC="constraints/vrp_$$2.sdc constraints/vrp_update.sdc" PATH_REPORT=$(PATH_RUN)/paths_$$1_$$2.txt \
 	        PATH_UNITS="$$units" PATH_PAIRS="$$pairs" openroad -no_splash -threads 2 -exit flow/path_report.tcl > $(PATH_RUN)/paths_$$1_$$2.log 2>&1 || \
 	        { tail -20 $(PATH_RUN)/paths_$$1_$$2.log; exit 1; }; \
 	done
@@ -96,60 +97,14 @@ define handoff_views
 	ls -l $(1)/handoff
 endef
 
-A0_SDC = constraints/vrp_func.sdc constraints/vrp_shift.sdc constraints/vrp_common.sdc
+C0_SDC = constraints/vrp_func.sdc constraints/vrp_shift.sdc constraints/vrp_common.sdc constraints/vrp_update.sdc
 
 handoff: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.gds
-	$(call handoff_views,$(BUILD_DIR),constraints/vrp_func.sdc,$(A0_SDC))
-
-# B0: the hold and transition ECO, a script on the routed A0 database
-
-$(B0_DIR)/logs $(B0_DIR)/reports:
-	mkdir -p $@
-
-$(B0_DIR)/6_final.inputs: $(BUILD_DIR)/6_final.odb eco/b0.tcl constraints/vrp_b0.sdc $(ROUTE_COMMON) FORCE \
-                          | $(B0_DIR)/logs
-	@sha256sum $(filter-out FORCE,$^) | cmp -s - $@ || sha256sum $(filter-out FORCE,$^) > $@
-
-$(B0_DIR)/6_final.odb: $(B0_DIR)/6_final.inputs | $(B0_DIR)/reports
-	BUILD_DIR=$(B0_DIR) ECO_START=$(BUILD_DIR) $(ROUTE_RUN) eco/b0.tcl > $(B0_DIR)/logs/6_eco.log 2>&1 || \
-	    (tail -20 $(B0_DIR)/logs/6_eco.log; false)
-	@grep '^eco' $(B0_DIR)/logs/6_eco.log
-
-$(B0_DIR)/6_final_gds.inputs: $(B0_DIR)/6_final.odb flow/merge_gds.py FORCE
-	@sha256sum $(filter-out FORCE,$^) | cmp -s - $@ || sha256sum $(filter-out FORCE,$^) > $@
-
-$(B0_DIR)/6_final.gds: $(B0_DIR)/6_final_gds.inputs
-	klayout -b -r flow/merge_gds.py -rd def_file=$(B0_DIR)/6_final.def -rd out=$@ \
-	    > $(B0_DIR)/logs/6_final_gds.log 2>&1 || (tail -20 $(B0_DIR)/logs/6_final_gds.log; false)
-
-$(B0_DIR)/6_final.v: $(B0_DIR)/6_final.odb flow/write_netlist.tcl
-	BUILD_DIR=$(B0_DIR) NETLIST_STAGE=6_final $(ROUTER_RUN) flow/write_netlist.tcl \
-	    > $(B0_DIR)/logs/6_final_netlist.log 2>&1 || (tail -20 $(B0_DIR)/logs/6_final_netlist.log; false)
-
-b0: $(B0_DIR)/6_final.gds
-
-# the ECO route's markers, against those that signoff/pending lists at the notch
-b0-route-check: $(B0_DIR)/6_final.odb
-	tclsh flow/check_route.tcl $(B0_DIR)/reports/eco_route_markers.txt signoff/pending
-
-# sign-off's frozen check of B0 against A0: ports, pins, outline, clock trees, logic and
-# the place of every A0 cell
-b0-frozen: $(B0_DIR)/6_final.odb
-	signoff run signoff/vrp_b0.toml --only frozen --out $(SIGNOFF_OUT)/vrp_b0.frozen -j $(FLOW_THREADS)
-
-# the same measures on B0, with the ECO's added, resized and moved cells
-b0-measures: $(B0_DIR)/6_final.odb
-	BUILD_DIR=$(B0_DIR) $(ROUTER_RUN) flow/measure.tcl > $(B0_DIR)/logs/6_measures.log 2>&1 || \
-	    (tail -20 $(B0_DIR)/logs/6_measures.log; false)
-	@cat $(B0_DIR)/reports/6_final_measures.txt $(B0_DIR)/reports/eco_changes.txt
-
-# B0's hand-off views, timed with B0's constraints
-b0-handoff: $(B0_DIR)/6_final.odb $(B0_DIR)/6_final.v $(B0_DIR)/6_final.gds
-	$(call handoff_views,$(B0_DIR),constraints/vrp_func.sdc constraints/vrp_b0.sdc,$(A0_SDC) constraints/vrp_b0.sdc)
+	$(call handoff_views,$(BUILD_DIR),constraints/vrp_func.sdc constraints/vrp_update.sdc,$(C0_SDC))
 
 # the small picture in the README, from the final layout
 doc-picture: final
 	magick $(REPORT_DIR)/6_final.png -resize 800x -colors 64 doc/layout_final.png
 
 clean:
-	rm -rf build/vrp build/signoff build/bench
+	rm -rf build/vrp build/signoff build/bench build/sram_clock build/dft

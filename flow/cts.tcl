@@ -11,22 +11,30 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 detailed_placement
 
-# SRAM clock pins off the clock while the trees are built
-# The tree builder would put them on a macro tree of their own, far ahead of the registers
-# that feed them. They are hung on the register tree afterwards.
+# SRAM clock gates off the clock while the trees are built
+# Each SRAM clock pin is driven by a clock gate of its own. The tree builder would put the
+# gates on a tree of their own, far ahead of the registers that feed the SRAMs, so their
+# clock pins are hung on the register tree afterwards.
 set memory_clocks {}
+set memory_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
-            lappend memory_clocks $iterm
-            $iterm disconnect
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+            continue
         }
+        set gate [[[$iterm getNet] getFirstOutput] getInst]
+        if {![regexp {^ICG} [[$gate getMaster] getName]]} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+        }
+        lappend memory_clocks $iterm
+        lappend memory_gates $gate
+        [$gate findITerm CLK] disconnect
     }
 }
-puts "cts: [llength $memory_clocks] SRAM clock pins taken off the clock"
+puts "cts: [llength $memory_gates] SRAM clock gates taken off the clock"
 
 # trees
 # LVT buffers, like the registers, so that the tree and the data paths move together
@@ -37,17 +45,17 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L -max_s
 estimate_parasitics -placement
 
 # SRAM clocks about 50 ps ahead of their registers
-# Each SRAM clock pin is driven by a buffer of its own beside it, fed by a small buffer
+# Each SRAM clock gate is placed beside its SRAM's clock pin, and fed by a small buffer
 # that taps the ungated clk tree at the input of one of the tree's buffers. The tap is
-# chosen for its arrival, which should put the pin 50 ps ahead of the mean of the
-# registers that feed it, and for its nearness. The small buffer keeps the wire between
-# the two off the tree, so the tap adds only its input to the tree. That lead covers the
-# SRAMs' 50 ps hold time with few hold buffers. The top two levels of the tree are never
-# tapped, since their loads set every register's arrival.
+# chosen for its arrival, which should put the SRAM pin, after the gate, 50 ps ahead of
+# the mean of the registers that feed it, and for its nearness. The small buffer keeps the
+# wire to the gate off the tree, so the tap adds only its input to the tree. That lead
+# covers the SRAMs' 50 ps hold time with few hold buffers. The top two levels of the tree
+# are never tapped, since their loads set every register's arrival. The delay of buffer
+# and gate together is measured on the first gate hung, and the rest start from it.
 set memory_lead 50.0
-set hang_buffer BUFx12f_ASAP7_75t_L
 set tap_buffer BUFx4f_ASAP7_75t_L
-set pair_delay 45.0
+set pair_delay 80.0
 
 proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -103,7 +111,6 @@ proc tap_at {taps arrival x y} {
 
 set taps [tree_taps [$block findNet clk] 0]
 puts "cts: [llength $taps] taps on the clk tree for the SRAM clocks"
-set hang_master [[ord::get_db] findMaster $hang_buffer]
 set tap_master [[ord::get_db] findMaster $tap_buffer]
 set register_pins [register_clock_pins clk]
 set arrivals {}
@@ -112,7 +119,7 @@ foreach pin $register_pins {
 }
 set hung {}
 set index 0
-foreach iterm $memory_clocks {
+foreach iterm $memory_clocks gate $memory_gates {
     set inst [$iterm getInst]
     set pin_name [[$iterm getMTerm] getName]
     set related {}
@@ -132,30 +139,35 @@ foreach iterm $memory_clocks {
     set side [expr {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax]) ? -1 : 1}]
 
     set buffer [odb::dbInst_create $block $tap_master "sram_clock_tap_$index"]
-    set driver [odb::dbInst_create $block $hang_master "sram_clock_buffer_$index"]
     set tap_net [odb::dbNet_create $block "sram_clock_feed_$index"]
-    set clock_net [odb::dbNet_create $block "sram_clock_$index"]
     $tap_net setSigType CLOCK
-    $clock_net setSigType CLOCK
+    [$iterm getNet] setSigType CLOCK
     [$buffer findITerm A] connect [lindex $tap 0]
     [$buffer findITerm Y] connect $tap_net
-    [$driver findITerm A] connect $tap_net
-    [$driver findITerm Y] connect $clock_net
-    $iterm connect $clock_net
+    [$gate findITerm CLK] connect $tap_net
     $buffer setLocation [lindex $tap 2] [lindex $tap 3]
     $buffer setPlacementStatus PLACED
-    $driver setLocation [expr {$x + $side * round(2.0 * $dbu)}] $y
-    $driver setPlacementStatus PLACED
-    lappend hung [list $iterm $buffer $feeding $tap $driver]
+    $gate setLocation [expr {$x + $side * round(2.0 * $dbu)}] $y
+    $gate setPlacementStatus PLACED
+    lappend hung [list $iterm $buffer $feeding $tap $gate]
     incr index
+
+    # the first gate's measured delay, with its buffer, sets the aim of the others
+    if {$index == 1} {
+        estimate_parasitics -placement
+        set tap_arrival [pin_arrival [get_pins [$buffer getName]/A] slow clk]
+        set memory_arrival [pin_arrival [get_pins [$inst getName]/$pin_name] slow clk]
+        set pair_delay [expr {$memory_arrival - $tap_arrival}]
+        puts [format "cts: tap buffer and gate %.1f ps" $pair_delay]
+    }
 }
 detailed_placement
 
-# The buffer's delay, its wires and the load it adds to the tree differ from SRAM to SRAM,
+# The gate's delay, its wires and the load it adds to the tree differ from SRAM to SRAM,
 # so each pin is measured against its registers and its buffer moved to an earlier or
 # later tap by what it missed. The taps come in steps of a tree level, so every pin then
-# goes back to the best tap it met. One that is still too far ahead gets a smaller driver,
-# and one that is too little ahead a larger tap buffer.
+# goes back to the best tap it met. One that is still too little ahead gets a larger tap
+# buffer.
 proc measure_leads {} {
     estimate_parasitics -placement
     foreach pin $::register_pins {
@@ -184,14 +196,14 @@ for {set round 0} {$round < 6} {incr round} {
     set moved 0
     set next {}
     foreach entry $hung lead [measure_leads] kept $best {
-        lassign $entry iterm buffer feeding tap driver
+        lassign $entry iterm buffer feeding tap gate
         set miss [expr {$lead - $memory_lead}]
         if {abs($miss) < [lindex $kept 0]} {
             set kept [list [expr {abs($miss)}] $tap]
         }
         lappend new_best $kept
         if {abs($miss) > 8.0} {
-            lassign [centre [$driver getBBox]] x y
+            lassign [centre [$gate getBBox]] x y
             set better [tap_at $taps [expr {[lindex $tap 1] + $miss}] $x $y]
             if {$better ne $tap} {
                 set tap $better
@@ -199,7 +211,7 @@ for {set round 0} {$round < 6} {incr round} {
                 incr moved
             }
         }
-        lappend next [list $iterm $buffer $feeding $tap $driver]
+        lappend next [list $iterm $buffer $feeding $tap $gate]
     }
     set hung $next
     set best $new_best
@@ -214,14 +226,6 @@ foreach entry $hung kept $best {
 }
 detailed_placement
 
-foreach size {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} {
-    set master [[ord::get_db] findMaster $size]
-    foreach entry $hung lead [measure_leads] {
-        if {$lead > $memory_lead + 8.0} {
-            [lindex $entry 4] swapMaster $master
-        }
-    }
-}
 foreach size {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
     set master [[ord::get_db] findMaster $size]
     foreach entry $hung lead [measure_leads] {
@@ -231,9 +235,9 @@ foreach size {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
     }
 }
 foreach entry $hung lead [measure_leads] {
-    lassign $entry iterm buffer feeding tap driver
+    lassign $entry iterm buffer feeding tap gate
     puts [format "cts: %s/%s on %s (%s), %.1f ps ahead" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-              [[[$buffer findITerm A] getNet] getName] [[$driver getMaster] getName] $lead]
+              [[[$buffer findITerm A] getNet] getName] [[$gate getMaster] getName] $lead]
 }
 
 # lite_clk root padded to meet clk at the crossing registers

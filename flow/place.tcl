@@ -3,14 +3,12 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 read_db $build/2_floorplan.odb
 read_sdc constraints/vrp_func.sdc
+read_sdc constraints/vrp_update.sdc
 source $platform/setRC.tcl
 
 # The functional constraints hold scan_en at 0. The flow frees it, so that the chains get
 # hold repair and scan_en gets its buffer tree. Shift timing itself is judged at sign-off.
 unset_case_analysis [get_ports scan_en]
-
-# A0 is repaired to the B0 stepping's transition limit, so that the ECO has little to mend.
-set_max_transition 120 [current_design]
 
 set_dont_use {*DFFHQx4* *DFFLQx4* *DFFASRHQN* *DHLx* *DLLx* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R}
 set_routing_layers -signal M2-M7 -clock M2-M7

@@ -3,11 +3,11 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 
 # The functional constraints hold scan_en at 0. The flow frees it, so that the chains get
-# hold repair. A0 is repaired to the B0 stepping's transition limit.
+# hold repair.
 proc read_constraints {} {
     read_sdc constraints/vrp_func.sdc
+    read_sdc constraints/vrp_update.sdc
     unset_case_analysis [get_ports scan_en]
-    set_max_transition 120 [current_design]
 }
 
 # settings that the database does not keep

@@ -14,7 +14,7 @@ DFT_MODELS = $(DFT_DIR)/cells.v $(DFT_DIR)/clock_gates.v $(wildcard rtl/models/*
 DFT_SIM = $(DFT_PINNED) $(SIMULATOR) sim --timescale 1ns/1ps --threads $(DFT_THREADS) \
     --build-threads $(DFT_THREADS) --cache $(DFT_DIR)/cache --seed 1
 
-.PHONY: scan-flush scan-flush-fault xcheck xcheck-fault b0-scan-flush b0-xcheck
+.PHONY: scan-flush scan-flush-fault xcheck xcheck-fault
 
 $(DFT_DIR) $(DFT_DIR)/fault:
 	mkdir -p $@
@@ -82,23 +82,3 @@ xcheck-fault: $(DFT_NETLIST) $(DFT_XCHECK_DEPENDS) tests/cases/xcheck_fault.sed 
 	    echo "xcheck-fault: the netlist was not changed"; false; fi
 	@$(call dft_run,vrp_xcheck_tb,$(DFT_DIR)/fault/xcheck.v,+period_ns=$(SIM_PERIOD),$(DFT_DIR)/fault/xcheck.log); \
 	test $$status -ne 0 && test "$$verdict" = "XCHECK FAIL"
-
-# The same two checks on B0's netlist, with the chains as the floorplan check traces them in
-# B0's database.
-B0_DFT_DIR = $(DFT_DIR)/b0
-
-$(B0_DFT_DIR):
-	mkdir -p $@
-
-$(B0_DFT_DIR)/6_final_chains.txt: $(B0_DIR)/6_final.odb flow/check_floorplan.tcl | $(B0_DFT_DIR)
-	CHECK_DB=$< $(DFT_PINNED) $(ROUTER) -threads $(DFT_THREADS) -exit flow/check_floorplan.tcl \
-	    > $(B0_DFT_DIR)/6_final_check_floorplan.log 2>&1 || true
-	sed -n 's/^chain \([0-9]*\): \([0-9]*\) flops on .*/\1 \2/p' $(B0_DFT_DIR)/6_final_check_floorplan.log > $@
-
-b0-scan-flush: $(B0_DIR)/6_final.v $(DFT_MODELS) tb/vrp_scan_tb.sv $(B0_DFT_DIR)/6_final_chains.txt
-	@$(call dft_run,vrp_scan_tb,$(B0_DIR)/6_final.v,+lengths=$(B0_DFT_DIR)/6_final_chains.txt,$(B0_DFT_DIR)/scan_flush.log); \
-	test $$status -eq 0 && test "$$verdict" = "SCAN PASS"
-
-b0-xcheck: $(B0_DIR)/6_final.v $(DFT_XCHECK_DEPENDS) | $(B0_DFT_DIR)
-	@$(call dft_run,vrp_xcheck_tb,$(B0_DIR)/6_final.v,+period_ns=$(SIM_PERIOD),$(B0_DFT_DIR)/xcheck.log); \
-	test $$status -eq 0 && test "$$verdict" = "XCHECK PASS"

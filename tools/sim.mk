@@ -8,7 +8,7 @@ SIM_BENCH := $(call design_json,*d["bench"]["files"])
 SIM_TOP := $(call design_json,d["bench"]["top"])
 SIM_INC := $(addprefix -I,$(call design_json,*d["bench"]["inc"]))
 SIM_PERIOD := $(call design_json,d["clocks"][0]["period_ns"])
-SIM_MODELS := $(wildcard rtl/models/*.v) $(wildcard tb/models/*.v)
+SIM_MODELS := $(wildcard rtl/models/*.v) $(wildcard tb/models/*.v) $(SIM_DIR)/sram_clock_gate.v
 SIM_SOURCES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 SIM_DEPENDS := $(SIM_SOURCES) $(wildcard tb/*.svh) design.json
 
@@ -36,6 +36,13 @@ define sim_each_run
 	printf 'all runs %.2f s, %d failed\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc) $$failed; \
 	test $$failed -eq 0
 endef
+
+# The SRAM clock gate is a larger cell of the same function as the model in tb/models.
+SRAM_GATE_CELL := $(shell sed -n 's/^ *\(ICG[A-Za-z0-9_]*\) u_icg.*/\1/p' rtl/vrp_sram_clock_gate.v)
+
+$(SIM_DIR)/sram_clock_gate.v: tb/models/ICGx1_ASAP7_75t_R.v rtl/vrp_sram_clock_gate.v
+	mkdir -p $(SIM_DIR)
+	sed "s/ICGx1_ASAP7_75t_R/$(SRAM_GATE_CELL)/" $< > $@
 
 $(SIM_DIR)/verilator/obj/$(SIM_TOP): $(SIM_DEPENDS)
 	mkdir -p $(SIM_DIR)/verilator/obj

@@ -40,7 +40,7 @@ congestion: $(REPORT_DIR)/5_1_grt_congestion.png
 $(BUILD_DIR)/%.inputs: FORCE | $(LOG_DIR)
 	@sha256sum $(filter-out FORCE,$^) | cmp -s - $@ || sha256sum $(filter-out FORCE,$^) > $@
 
-LAYOUT_COMMON = flow/libraries.tcl constraints/vrp_func.sdc constraints/vrp_common.sdc
+LAYOUT_COMMON = flow/libraries.tcl constraints/vrp_func.sdc constraints/vrp_common.sdc constraints/vrp_update.sdc
 ROUTE_COMMON = $(LAYOUT_COMMON) flow/stage.tcl flow/clock_measure.tcl flow/clock_report.tcl
 
 # the netlist is made again whenever LANES changes
@@ -105,7 +105,7 @@ $(REPORT_DIR)/6_final.png: $(BUILD_DIR)/6_final_picture.inputs
 
 # sign-off's early check of constraints and taps on the placed layout
 early: $(BUILD_DIR)/3_place.odb
-	signoff run signoff/vrp.toml --early $(BUILD_DIR)/3_place.def --out build/signoff/vrp.early -j $(FLOW_THREADS)
+	signoff run signoff/vrp_c0.toml --early $(BUILD_DIR)/3_place.def --out build/signoff/vrp_c0.early -j $(FLOW_THREADS)
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(ROUTER_RUN) flow/check_floorplan.tcl

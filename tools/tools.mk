@@ -78,7 +78,7 @@ $(BUILD_DIR)/5_1_grt.inputs: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl $(ROUT
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.inputs | $(REPORT_DIR)
 	$(ROUTE_RUN) flow/global_route.tcl > $(LOG_DIR)/5_1_grt.log 2>&1 || (tail -20 $(LOG_DIR)/5_1_grt.log; false)
 
-$(BUILD_DIR)/5_route.inputs: $(BUILD_DIR)/5_1_grt.odb flow/route.tcl $(ROUTE_COMMON)
+$(BUILD_DIR)/5_route.inputs: $(BUILD_DIR)/5_1_grt.odb flow/route.tcl flow/route_markers.tcl $(ROUTE_COMMON)
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.inputs | $(REPORT_DIR)
 	$(ROUTE_RUN) flow/route.tcl > $(LOG_DIR)/5_route.log 2>&1 || (tail -20 $(LOG_DIR)/5_route.log; false)
 
@@ -88,7 +88,12 @@ $(REPORT_DIR)/5_1_grt_congestion.png: $(BUILD_DIR)/5_1_grt_picture.inputs
 	PICTURE_STAGE=5_1_grt QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/congestion_picture.tcl \
 	    > $(LOG_DIR)/5_1_grt_picture.log 2>&1 || (tail -20 $(LOG_DIR)/5_1_grt_picture.log; false)
 
-$(BUILD_DIR)/6_final.inputs: $(BUILD_DIR)/5_route.odb flow/final.tcl $(ROUTE_COMMON)
+# the routed layout extracted, and its last transition and hold misses mended
+$(BUILD_DIR)/5_2_eco.inputs: $(BUILD_DIR)/5_route.odb flow/route_eco.tcl flow/route_markers.tcl $(ROUTE_COMMON)
+$(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/5_2_eco.inputs | $(REPORT_DIR)
+	$(ROUTE_RUN) flow/route_eco.tcl > $(LOG_DIR)/5_2_eco.log 2>&1 || (tail -20 $(LOG_DIR)/5_2_eco.log; false)
+
+$(BUILD_DIR)/6_final.inputs: $(BUILD_DIR)/5_2_eco.odb flow/final.tcl $(ROUTE_COMMON)
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.inputs | $(REPORT_DIR)
 	$(ROUTE_RUN) flow/final.tcl > $(LOG_DIR)/6_final.log 2>&1 || (tail -20 $(LOG_DIR)/6_final.log; false)
 

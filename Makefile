@@ -5,7 +5,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/equiv.mk
 include tools/dft.mk
--include tools/sram_clock.mk
+include tools/sram_clock.mk
 include model/model.mk
 
 SIGNOFF_OUT = build/signoff
@@ -24,7 +24,7 @@ ci: function flow-checks
 
 flow-checks: early check-floorplan check-floorplan-fault routed route-check route-check-fault \
              equivalence equivalence-fault scan-flush scan-flush-fault xcheck xcheck-fault \
-             sram-clock sram-clock-fault
+             sram-clock sram-clock-4state sram-clock-fault
 
 # Sign-off's placement, macro, grid, routing and slack checks on the routed layout. Negative
 # slack, an unrouted net, an illegal macro or an unconnected supply fails it, unless
@@ -34,8 +34,9 @@ routed: $(BUILD_DIR)/6_final.odb
 	    -j $(FLOW_THREADS)
 
 # the router's own markers, against those that signoff/pending lists at the notch
-route-check: $(BUILD_DIR)/5_route.odb
+route-check: $(BUILD_DIR)/5_2_eco.odb
 	tclsh flow/check_route.tcl $(REPORT_DIR)/5_route_markers.txt signoff/pending
+	tclsh flow/check_route.tcl $(REPORT_DIR)/5_2_eco_markers.txt signoff/pending
 
 route-check-fault:
 	! tclsh flow/check_route.tcl tests/cases/route_markers_fault.txt signoff/pending

@@ -1,6 +1,6 @@
 source flow/stage.tcl
 source flow/clock_measure.tcl
-read_db $build/5_route.odb
+read_db $build/5_2_eco.odb
 set ::clock_tree_built 1
 read_constraints
 stage_settings

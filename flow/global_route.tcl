@@ -56,11 +56,13 @@ report_tns
 report_worst_slack -min
 
 # repair on the global routes
+# The routed wires to the index SRAMs' data pins come out longer than these estimates, by up
+# to a quarter in transition, so transition is repaired 20% under its limit.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin 5
-repair_design
+repair_design -slew_margin 20
 detailed_placement
 global_route -end_incremental
 

@@ -11,7 +11,7 @@ include model/model.mk
 SIGNOFF_OUT = build/signoff
 
 .PHONY: all ci function flow-checks routed route-check route-check-fault signoff measures cell-account path-report \
-        handoff enables doc-picture clean
+        handoff enables power-groups doc-picture clean
 
 all: gds check-floorplan picture
 
@@ -60,6 +60,10 @@ measures: $(BUILD_DIR)/6_final.odb
 enables: $(BUILD_DIR)/6_final.odb
 	$(ROUTER_RUN) flow/enable_screen.tcl > $(LOG_DIR)/6_enables.log 2>&1 || (tail -20 $(LOG_DIR)/6_enables.log; false)
 	@head -12 $(REPORT_DIR)/6_final_enables.txt
+
+# power of the last whole sign-off run by group and by unit, the SRAMs' fixed power included
+power-groups:
+	tclsh flow/power_groups.tcl $(PATH_RUN)/power/instances.tsv signoff/vrp.limits.toml
 
 # where the placed cells come from, by kind and by stage, against the synthesized netlist
 cell-account: $(BUILD_DIR)/6_final.odb

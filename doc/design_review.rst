@@ -214,6 +214,66 @@ Second review
        clocks), held by the early sign-off check; interface chapter states
        the 50 ps
 
+Release 1.1 review
+------------------
+
+The plan for SRAM clock gating (stepping C0) was reviewed the same way,
+from the plan, the release 1.0 RTL, clock-tree script and records, and the
+kit's Liberty views, by arithmetic alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 26 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C0-1
+     - serious
+     - The block's clock gate wrapper holds ICGx1. On a 25 fF SRAM clock
+       pin it gives about 385 ps of transition and 196 ps of delay at the
+       slow corner, against 120 ps on clock nets and sign-off's 60 ps at the
+       typical corner, and the 50 ps lead of the SRAM pins would need a tap
+       above the top two tree levels. The clock-tree script also hung the
+       SRAM pin itself on the tap, which would bypass a gate.
+     - ``vrp_sram_clock_gate`` holds ICGx5 (55 ps of delay and 65 ps of
+       transition at the slow corner into 25 fF). The clock-tree script
+       takes the gates off the clock, places each beside its SRAM pin, hangs
+       the gate's clock pin on the tap and aims the tap from the measured
+       delay of tap buffer and gate (91 ps).
+     - sign-off clocks and electrical on C0; SRAM lead at the pins after
+       the gates, 28.5 to 55.1 ps and 46.6 ps on average at the slow corner
+       (``make measures``); hold buffers 3.44% of cell area
+   * - C0-2
+     - moderate
+     - A real gate costs an enable about 100 ps against the same signal at
+       ``ce``. The filter's ``ce`` had 43 ps in release 1.0 and the index
+       buffer's 124 ps, both through combinational cones.
+     - The enables were screened on the release 1.0 database (``make
+       enables``): the 16 filter pins had 43 to 130 ps, the 4 index pins 124
+       to 188 ps, the others 294 ps or more. The filter and index buffer
+       gates take supersets from flops; the miss table and element map
+       gates take the exact enables, which come from flops.
+     - ``make enables`` on C0 (worst gate enable +220.4 ps at the slow
+       corner, extracted) and sign-off slack with its gating checks
+   * - C0-3
+     - serious
+     - A registered filter enable (a set pending, or an update in flight)
+       is low through the 64-cycle zero sweep after a core reset, so a line
+       inserted before the reset keeps its count and a gather to it after
+       the reset is held for good. A registered copy of ``sweep_busy``
+       misses set 0 after a one-cycle reset. The locked testbench does not
+       see it.
+     - The filter gate enable ORs ``sweep_busy`` itself with its other
+       terms, so no register or reset stands between the sweep and the
+       gate.
+     - SRAM clock testbench (``make sram-clock``): ``sweep`` (64 write
+       edges at each filter SRAM after four resets, two of them one cycle
+       long), ``reuse`` and ``edges``; each fails on its planted fault
+       (``make sram-clock-fault``)
+
 Changes after the review
 ------------------------
 

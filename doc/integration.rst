@@ -78,23 +78,26 @@ which waits until the block is empty.
 Steppings and views
 -------------------
 
-Two routed databases are delivered. A0 is timed with 5 ps of hold
-uncertainty and a 160 ps transition limit (120 ps on clock nets); B0, made
-from A0 by a hold ECO, with 10 ps and 120 ps on every net. Both have the
-same outline, pins, SRAM places and clock trees, so the top's floorplan and
-clock balance serve either. ``make handoff`` and ``make b0-handoff`` write
-each stepping's views: LEF, Liberty for the slow and fast corners (each
-written in a session of its own, without the block's own port drivers and
-loads), netlist, SPEF, SDC and GDS. In A0's views, written after the CI run
-of e2cf2eb on a replaced machine, the outputs' clock-to-output delays range
-from 200.4 to 305.4 ps in the fast view and from 331.0 to 552.7 ps in the
-slow one, so each view holds its own corner's delays.
+Release 1.1 delivers one routed database, stepping C0, timed with 10 ps of
+hold uncertainty and 120 ps of transition on every net. It has release
+1.0's outline, pins and SRAM places, so the top's floorplan serves it
+unchanged. Its clock tree is built anew, so the top must balance its clock
+to C0's own insertion (Specification, Clock trees, and the release record),
+not to A0's or B0's. ``make handoff`` writes its views: LEF, Liberty for
+the slow and fast corners (each written in a session of its own, without
+the block's own port drivers and loads), netlist, SPEF, SDC and GDS.
+Release 1.0's A0 and B0 views are built from commit f3db4da (Release
+notes).
 
-At FF the block's worst hold slack is +6.3 ps at A0 over 5 ps of
-uncertainty, and +3.8 ps at B0 over 10 ps (release run of f3db4da). A top
-that times the block flat, with its own parasitics at the boundary, should
-read hold on the boundary registers again there rather than take these
-margins as its own.
+Every SRAM clock is gated inside the block, and every gate passes the clock
+while ``scan_en`` is 1, so the top's scan and clock control need nothing
+new. The block's power now follows its traffic: the SRAMs draw their clock
+power only in the cycles that use them, and the filter SRAMs none in
+gather-only traffic.
+
+A top that times the block flat, with its own parasitics at the boundary,
+should read hold on the boundary registers again there rather than take the
+block's own margins (release record) as its own.
 
 The LEF is the 273.24 × 205.20 um bounding box, and its obstructions cover
 the notch on every layer from the wells up to M9. The kit's technology file

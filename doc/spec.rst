@@ -25,7 +25,8 @@ A micro-op has 16 elements, so with ``LANES = 8`` the extract and address
 stages take two cycles for each micro-op with elements in both halves.
 
 The block was planned at about 80,000 instances. At ``LANES = 8`` synthesis
-gives 105,410 cells and the 26 SRAMs, 32% over the plan. The difference lies
+gave 105,410 cells and the 26 SRAMs in release 1.0, 32% over the plan, and
+105,569 with the SRAM clock gates of C0. The difference lies
 in the miss table, whose per-entry state for 256 lines (allocated,
 requested, filled, held, named and the last-reference order) and free
 bitmaps are held in flops, about 38,000 cells against the smaller table
@@ -676,6 +677,55 @@ low, keeps the read data until the next read, writes with both high without
 changing the read data, and corrupts the whole array and the read data when
 the enable or the address is unknown while the macro may be enabled.
 
+SRAM clocks
+~~~~~~~~~~~
+
+Every SRAM clock pin has a clock gate of its own, ``vrp_sram_clock_gate``
+(the kit's ICGx5_ASAP7_75t_L, ``scan_en`` on SE), inside the SRAM's wrapper.
+The SRAM views charge the same energy on every clock edge whether or not
+the SRAM is enabled, so an ungated pin costs about 3 mW at 900 ps. The
+single-port wrappers (``vrp_sram_64x256``, ``vrp_sram_64x28``) take the
+gate's enable as an input of their own, ``clock_enable``, which must hold
+in every cycle in which ``ce`` does. The register-file wrappers gate
+``wclk`` with ``write_enable`` and ``rclk`` with ``read_enable``. The SRAM's
+own enable pins still decide each access, so a gate enable that is a
+superset of the access changes only power.
+
+=======================  ======  =======================================================  ===============
+SRAMs                    Pin     Gate enable in ``func``                                  In ``shift``
+=======================  ======  =======================================================  ===============
+index buffer, 4          clk     for each bank pair, a write waiting (``hold_valid``,     every edge
+                                 or the input register's line of that parity), or the
+                                 pair's read data free while the read number is of
+                                 that parity and a line has arrived that is not read
+filter, 16               clk     for each bank, ``sweep_busy``, ``write_busy``,           every edge
+                                 ``pending_seen`` (a set pending, or a write, in the
+                                 cycle before), or an insert or retire held for the bank
+miss table, 2            wclk    ``write_valid`` (exactly ``wen_in``)                     every edge
+miss table, 2            rclk    ``pick_valid`` (exactly ``ren_in``)                      every edge
+element map, 4           wclk    ``map_valid`` and a valid lane in the bank (``wen_in``)  every edge
+element map, 4           rclk    ``fetch_valid`` (exactly ``ren_in``)                     every edge
+=======================  ======  =======================================================  ===============
+
+The index buffer and filter gates take a superset because their exact
+enables come too late in the cycle. The gate sees its clock one gate delay
+ahead of the SRAM pin and needs about 50 ps of setup at the slow corner, so
+an enable has about 100 ps less than the same signal has at ``ce``, and the
+exact filter enable, which depends on the SRAM's own read data, had 43 ps
+at ``ce`` in release 1.0. Every term of the two supersets is a flop or a
+short function of flops. A lookup reads a filter bank only where a set is
+pending, and a set becomes pending only through a write, so
+``pending_seen`` covers every lookup. Gather-only traffic therefore never
+clocks the filter SRAMs. ``sweep_busy`` enters the filter's gate enable as
+the flop itself, with no register or reset term between, so every set of
+the zero sweep is written after a core reset of any length (a registered
+copy would miss set 0 after a one-cycle reset). An assertion in each of the
+two units fails when a macro is enabled while its gate is closed.
+
+In ``shift`` the gates pass every tester clock edge, as do all the
+block's clock gates, and the SRAMs take whatever their enables carry. The
+sweep after the next core reset clears what that leaves in the filter.
+
 The core ports are enabled (``ports_enabled``) while the core is out of
 reset and the filter's sweep is done. The output ports must come straight
 from flops, so the ready flops of the index line and micro-op ports are
@@ -836,11 +886,15 @@ Clock trees
 ``clk`` enters on the south edge, ``lite_clk`` on the notch edge. The
 trees are built from BUFx4f to BUFx16f with a BUFx24 root, a 75 ps
 transition target (the limit on clock nets is 120 ps) and a 30 ps skew
-bound, with clock wires estimated on M5. The SRAM clock pins are taken off
-the clock while the trees are built. Each is then driven by a BUFx12f
-beside its pin, fed from a tree buffer whose arrival puts the SRAM about
-50 ps ahead of the registers that drive its inputs, so the SRAMs' 50 ps
-hold time is met mostly by the tree rather than by buffers. ``lite_clk`` is
+bound, with clock wires estimated on M5. The SRAM clock gates are taken off
+the clock while the trees are built. Each gate is then placed beside its
+SRAM's clock pin and fed by a BUFx4f from a tree buffer whose arrival puts
+the SRAM pin, after the gate, about 50 ps ahead of the registers that drive
+the SRAM's inputs, so the SRAMs' 50 ps hold time is met mostly by the tree
+rather than by buffers. The tap's arrival is aimed from the measured delay
+of the first BUFx4f and gate (91 ps at the slow corner), and each tap is
+then moved until its pin's lead is within 8 ps of 50 ps where a tree level
+allows. ``lite_clk`` is
 padded at its root until its crossing registers are clocked as close to
 the ``clk`` registers they exchange data with as the slow and fast corners
 both allow. The trees are kept unchanged by the repairs that follow.
@@ -852,43 +906,54 @@ Margins
 Margin                                 Value
 =====================================  ==============================================
 setup uncertainty                      27 ps; 77 ps between ``clk`` and ``lite_clk``
-hold uncertainty                       5 ps; 55 ps between ``clk`` and ``lite_clk``
-hold repair margin                     5 ps above the uncertainty, so 10 ps (B0)
-maximum transition in the flow         120 ps everywhere (B0), against 160 ps for A0
+hold uncertainty                       10 ps; 60 ps between ``clk`` and ``lite_clk``
+hold repair margin                     5 ps above the uncertainty
+maximum transition                     120 ps on every net
+transition repair on global routes     96 ps, 20% under the limit
 OCV derate                             5% late and early
 placement density                      0.70 target, which leaves spread whitespace
 =====================================  ==============================================
 
 The 50 ps added between the two clocks is the largest skew that the core
-top may leave between the two clock pins (Integration notes, Clocks). A0 is
-repaired to the B0 stepping's hold and transition figures, so that the ECO
-has little left to mend.
+top may leave between the two clock pins (Integration notes, Clocks).
 
-B0 stepping
-~~~~~~~~~~~
+The routed wires to the index SRAMs' dense data-pin edges come out up to a
+quarter slower in transition than the global-route estimate, hence the
+repair target under the limit. A stage after detailed routing extracts the
+layout and mends any transition or hold miss that is still left, with new
+cells alone and only the nets that they touch routed again.
 
-The B0 stepping takes the foundry's aging and correlation update, which
-lands after netlist freeze. Its constraints add ``constraints/vrp_b0.sdc``
-to each mode's own file:
+Steppings
+~~~~~~~~~
+
+The foundry's aging and correlation update raises the hold uncertainty and
+lowers the transition limit. ``constraints/vrp_update.sdc`` adds its figures
+to each mode's own file.
 
 =======================================  ==========================  ==========================
-Figure                                   A0                          B0
+Figure                                   base                        update
 =======================================  ==========================  ==========================
 hold uncertainty                         5 ps                        10 ps
 hold uncertainty, ``clk``-``lite_clk``   55 ps                       60 ps
 maximum transition                       160 ps; 120 ps on clocks    120 ps on every net
 =======================================  ==========================  ==========================
 
-B0 is made by an ECO on the routed A0 database (``eco/b0.tcl``, run by
-``make b0``), and the RTL, the A0 scripts and the A0 database stay as they
-are. The ECO locks every A0 cell, repairs transition and then hold at the
-ends that miss 5 ps of hold slack over B0's uncertainty, with hold cells
-alone, and routes again only the nets that reach a new cell. The SRAMs,
-ports, pins, outline and clock trees are frozen, and no A0 cell may move.
-The ECO may add at most 3% of the instances and move at most 2%, must not
-lose setup slack or raise the SLVT share above 35% of cells, and must leave
-hold buffers under 7% of the cell area. Its netlist stays equivalent to the
-frozen RTL. Sign-off of B0 (``signoff/vrp_b0.toml``) holds the ECO to the
-frozen items, the added and moved shares and A0's setup slack through its
-frozen table and goals; ``make b0-measures`` gives the SLVT and hold-buffer
-shares.
+===========  ============  =========================================================
+Stepping     Release       Made by
+===========  ============  =========================================================
+A0           1.0           the flow, timed on the base figures
+B0           1.0           a hold and transition ECO on the routed A0 database, timed
+                           with the update
+C0           1.1           the flow from synthesis, with the SRAM clock gates, timed
+                           with the update from placement on
+===========  ============  =========================================================
+
+A0 and B0 are built from the release 1.0 commit (Release notes). C0 is the
+release 1.0 RTL with the SRAM clock gates (SRAM clocks) and is implemented
+afresh on the release 1.0 outline, pins, macro placement, power grid and
+floorplan scripts. Its sign-off configuration is ``signoff/vrp_c0.toml``,
+which adds a goal of at most 150 mW of power at the typical corner on the
+workload run. The RTL freeze was lifted for the clock gates alone, with the
+power report of release 1.0 as its reason (206.9 mW, of which 95.6 mW was
+the clock-pin energy of 32 ungated SRAM clock pins), and is declared again
+at commit 0322744, the RTL from which C0 was placed.

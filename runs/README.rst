@@ -179,9 +179,59 @@ area without the SRAMs.
      - 0 router (and 216 at the notch), 0 DRC
      - 142,070 A0, 142,228 B0
      - 18,939 A0, 18,948 B0
+   * - `release 1.0 enable screen <c0_implementation.rst>`_
+     - 31d14c7 (release 1.0 layout)
+     - final, extracted
+     - enables: filter +42.7 to +130.3, index +124.0
+     - 0
+     - not read
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - `C0, first route <c0_implementation.rst>`_
+     - 21b3a71
+     - final, extracted
+     - 0 (flow's timer)
+     - 0
+     - +5.6 at 10 ps
+     - 0
+     - 0, and 216 at the notch; 9 transition misses (147.6 ps)
+     - not recorded
+     - not recorded
+   * - `C0, post-route repair in rounds <c0_implementation.rst>`_
+     - working tree after 21b3a71
+     - post-route repair
+     - 0 (flow's timer)
+     - 0
+     - not read
+     - not run
+     - 42 in round 4 of 5; misses 9, 6, 11, 13
+     - not recorded
+     - not recorded
+   * - `C0, transition margin at global route <c0_implementation.rst>`_
+     - 1c77bda
+     - final, extracted
+     - 0 (flow's timer)
+     - 0
+     - +5.2 at 10 ps
+     - 0
+     - 0, and 216 at the notch
+     - 144,675
+     - 19,138
+   * - `C0 whole sign-off run with --record <release_1_1.rst>`_
+     - 1c77bda layout, b96451f checkout
+     - sign-off, PASS (28 checks)
+     - +20.4 (sign-off, SS)
+     - 0
+     - +0.5 func (FF), +0.5 shift (FF), at 10 ps
+     - 0
+     - 0 router (and 216 at the notch), 0 DRC
+     - 144,675
+     - 19,138
 
 ``signoff.csv`` is written by the sign-off command with ``--record`` and
-holds the figures of the last whole run of each configuration, ``vrp``
-(A0) and ``vrp_b0``.
+holds the figures of the last whole run of each configuration: ``vrp``
+(A0) and ``vrp_b0`` of release 1.0, and ``vrp_c0``.
 
 Testbench and mutant runs are recorded in `mutants.rst <mutants.rst>`_.

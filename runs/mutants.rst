@@ -11,6 +11,8 @@ bench at commit bbc5400              23 of 30 (76.7%), FAIL      pass
 bench at commit c5457a0              29 of 30, PASS              17 of 20, PASS
 new cases, sets 0 to 3, 2026-12-21   29 of 30, PASS              18 of 20, PASS
 new cases, set 0, 2026-12-21         29 of 30 (96.7%), PASS      19 of 20 (95%), PASS
+C0, record run, 2026-12-22           30 of 30 (one proved         19 of 20 (95%), PASS
+                                     equivalent), PASS
 ===================================  ==========================  ==========================
 
 The first run left seven survivors over all modules: a carry bit of one
@@ -112,3 +114,23 @@ writes, which the coalescer rules out because it resolves every active lane
 in exactly one group. A scratch copy of the mutant that compared each extra
 write with the stored word found none of about 38,500 extra writes in the
 twelve runs that changed a word.
+
+C0
+--
+
+The SRAM clock gates changed the RTL of every SRAM wrapper and of the units
+that drive them, so the check drew again in C0's whole sign-off run with
+``--record``. All 30 mutants over all modules were caught or replaced, one
+of them (a bit of the coalescer's ``joined`` vector stuck at 0) by a proof
+that it changes no output, and 19 of 20 in control logic were caught. The
+new draw includes mutants in the SRAM clock gates themselves (an inverted
+gate clock on an index SRAM and on a filter SRAM, a read gate's clock
+stuck at 1 on an element-map SRAM), all caught.
+
+The one survivor is survivor 96 again, ``map_valid`` stuck at 1 in the
+write enable of element-map bank 0. In C0 that enable also opens the bank's
+write clock gate, so the mutant both clocks and writes the SRAM in the
+extra cycles. The argument above is unchanged, since it is about what the
+extra writes store, and every one of them repeats the last write to the same
+row and lanes.
+

@@ -33,3 +33,19 @@ vrp_b0,setup_slack_ns,0.010612
 vrp_b0,synth_cells,105410
 vrp_b0,timed_endpoints,82776
 vrp_b0,wire_length_um,1.06554e+06
+vrp_c0,bench_cycles,4973
+vrp_c0,bench_index_rate_pct,100
+vrp_c0,bench_miss_latency_cycles,9
+vrp_c0,cell_area_um2,19137.7
+vrp_c0,core_area_um2,55040.1
+vrp_c0,die_area_um2,56068.8
+vrp_c0,excepted_endpoints,8
+vrp_c0,exceptions,6
+vrp_c0,hold_slack_ns,0.000466
+vrp_c0,max_delays_ns,0.9
+vrp_c0,period_ns,0.9
+vrp_c0,power_mw,132.085
+vrp_c0,setup_slack_ns,0.020422
+vrp_c0,synth_cells,105543
+vrp_c0,timed_endpoints,82856
+vrp_c0,wire_length_um,1.11142e+06

@@ -1,6 +1,55 @@
 Release notes
 =============
 
+Release 1.1 (in preparation)
+----------------------------
+
+Release 1.1 of ``vrp`` will be stepping C0. It is release 1.0's RTL
+with a clock gate on each of the 32 SRAM clock pins, so that an SRAM's
+clock runs only in the cycles that use it (Specification, SRAM clocks).
+It was implemented from synthesis on release 1.0's outline, pins, macro
+places, power grid and floorplan scripts, and is timed with the foundry's
+aging and correlation update from placement on: 10 ps of hold uncertainty
+and 120 ps of transition on every net. Its power at the typical corner on
+the workload run is 132.1 mW, against 206.9 mW for release 1.0.
+
+C0's whole sign-off run with ``--record``, in the working tree of commit
+b96451f, gave ``SIGNOFF PASS`` with 28 checks passed (``runs/release_1_1.rst``). A fresh clone of that
+commit rebuilt the same layout, byte for byte, and its CI run passed. The
+release run, ``make signoff`` from a clean clone with the release bars,
+has not been run yet, so release 1.1 has no release commit.
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+Every view is built from the checkout by ``make``, and none is committed.
+They lie under ``build/vrp``.
+
+=====================================  ======================================  ==================
+View                                   Where                                   Built by
+=====================================  ======================================  ==================
+routed database                        ``6_final.odb``, and ``6_final.def``    ``make gds``
+GDS, cells and SRAMs merged            ``6_final.gds``, ``handoff/vrp.gds``    ``make gds``
+netlist                                ``handoff/vrp.v``                       ``make handoff``
+SPEF                                   ``handoff/vrp.spef``                    ``make handoff``
+SDC by mode                            ``handoff/vrp_func.sdc``,               ``make handoff``
+                                       ``vrp_shift.sdc``, ``vrp_common.sdc``,
+                                       ``vrp_update.sdc``
+LEF                                    ``handoff/vrp.lef``                     ``make handoff``
+Liberty, slow and fast corners         ``handoff/vrp_slow.lib``,               ``make handoff``
+                                       ``vrp_fast.lib``
+=====================================  ======================================  ==================
+
+Each Liberty view is written in a session of its own corner, timed with the
+functional and update constraints.
+
+Results
+~~~~~~~
+
+The figures against the targets are in the README's target table, each
+with the run that gave it, and the comparison with release 1.0, power by
+group and by unit included, is in ``runs/release_1_1.rst``.
+
 Release 1.0
 -----------
 
@@ -8,6 +57,10 @@ Release 1.0 of ``vrp`` is commit f3db4da. It is the first release for
 chip integration, and it delivers both steppings: A0 on the base hold and
 transition figures, and B0, made from the routed A0 database by the hold
 and transition ECO for the foundry's aging and correlation update.
+
+Release 1.0 is built from its own commit (``git checkout f3db4da``, then
+``make signoff``). The targets, scripts and configurations named below are
+those of that commit; HEAD builds C0 and no longer has the B0 ECO.
 
 Two runs stand behind it, both from a clean clone of f3db4da:
 
@@ -24,7 +77,7 @@ the hand-off views, the B0 ECO, the sign-off configuration of each stepping
 and the records.
 
 Delivered views
----------------
+~~~~~~~~~~~~~~~
 
 Every view is built from the checkout by ``make``, and none is committed.
 The A0 views lie under ``build/vrp``, the B0 views under ``build/vrp_b0``.
@@ -50,7 +103,7 @@ with B0's constraints. Each Liberty view is written in a session of its own
 corner. The sizes of the views of the release run are in its record.
 
 Results
--------
+~~~~~~~
 
 Each figure is from the release sign-off run, or from the project's
 measures in the same run.
@@ -73,7 +126,7 @@ index line to miss request          at most 12 cycles                   9 cycles
 ==================================  ==================================  ====================================
 
 Open items
-----------
+~~~~~~~~~~
 
 * The router counts 216 markers at the notch's inner edge: a Short and an
   end-of-line spacing marker at each of the 108 AXI4-Lite, ``lite_clk`` and

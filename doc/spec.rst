@@ -26,7 +26,7 @@ stages take two cycles for each micro-op with elements in both halves.
 
 The block was planned at about 80,000 instances. At ``LANES = 8`` synthesis
 gave 105,410 cells and the 26 SRAMs in release 1.0, 32% over the plan, and
-105,569 with the SRAM clock gates of C0. The difference lies
+105,543 with the SRAM clock gates of C0. The difference lies
 in the miss table, whose per-entry state for 256 lines (allocated,
 requested, filled, held, named and the last-reference order) and free
 bitmaps are held in flops, about 38,000 cells against the smaller table

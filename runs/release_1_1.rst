@@ -225,21 +225,24 @@ Seed   Windows on the notch edge (y range, um)
 =====  ===========================================================
 
 Seeds 15, 14 and 8 together draw eight of the ten windows; no seed up to
-17 drew the windows from 175 to 187 um and from 194 to 205 um. Apart from
-seed 15, these runs were stopped once their windows were cut, so the deck
-ran on no edge window of theirs.
+17 drew the windows from 175 to 187 um and from 194 to 205 um. Those three
+seeds were then run whole (``--only drc --seed N``, each with its own
+``--out``), and the others were stopped once their windows were cut.
 
-Seed 15 was then run whole (``--only drc --seed 15``, 27 minutes at four
-jobs): ``PASS drc 3 of 3``. Its 118 windows include four on the notch edge
-(y from 107 to 118, 117 to 128, 146 to 157 and 185 to 196 um). Within 1 um
-of the edge (x from 163 to 165 um) above y = 107 um the deck drew 402
-markers, all in rules that stock blocks break too and that sign-off does
-not judge (284 V5.M6.AUX.2, 80 V2.M3.AUX.2, 15 V6.M7.AUX.2, 11 M1.S.2, 8
-LIG.S.4-5, 4 M4.S.5), and none in a judged rule. Together with release
-1.0's draw, the deck has now checked four of the ten edge windows of C0 and
-found nothing it judges. The row ``route_notch_markers`` and its count are
-unchanged; the windows from 126 to 147, 156 to 177 and 175 to 205 um are
-still unchecked.
+=====  =====================  ===========  =====================================================
+Seed   Run                    Verdict      Markers within 1 um of the edge, above y = 107 um
+=====  =====================  ===========  =====================================================
+15     27 min at four jobs    PASS, 3/3    402, all in unjudged stock rules (284 V5.M6.AUX.2,
+                                           80 V2.M3.AUX.2, 15 V6.M7.AUX.2, 11 M1.S.2,
+                                           8 LIG.S.4-5, 4 M4.S.5)
+14     19 min at six jobs     PASS, 3/3    214, all V5.M6.AUX.2 (unjudged stock rule)
+8      19 min at six jobs     PASS, 3/3    138, all V5.M6.AUX.2 (unjudged stock rule)
+=====  =====================  ===========  =====================================================
+
+Sign-off judges no marker in any of the eight windows; every marker near
+the edge is in a rule that stock blocks break too. The windows from 175 to 187 um and from 194 to 205 um
+are still unchecked. The row ``route_notch_markers`` and its count are
+unchanged, since this is evidence for it and not a change.
 
 Not run or unchecked
 --------------------
@@ -248,8 +251,8 @@ Not run or unchecked
   bars, was not run. The clean clone rebuilt the identical layout, and the
   record run judged that layout, so the release run is expected to repeat
   the record; that is not yet shown.
-* The DRC deck has run on four of the ten windows on the notch's edge
-  (DRC draws at the notch); six are unchecked.
+* The DRC deck has run on eight of the ten windows on the notch's edge
+  (DRC draws at the notch); the two from 175 to 205 um are unchecked.
 * Hand-off views were written (``make handoff``) from the same layout, but
   their clock-to-output ranges were not read.
 * SRAM timing, power and drop rest on typical-only views and the limits'

@@ -11,7 +11,7 @@ include model/model.mk
 SIGNOFF_OUT = build/signoff
 
 .PHONY: all ci function flow-checks routed route-check route-check-fault signoff measures cell-account path-report \
-        handoff enables power-groups doc-picture clean
+        handoff view-ranges enables power-groups doc-picture clean
 
 all: gds check-floorplan picture
 
@@ -106,6 +106,11 @@ C0_SDC = constraints/vrp_func.sdc constraints/vrp_shift.sdc constraints/vrp_comm
 
 handoff: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.gds
 	$(call handoff_views,$(BUILD_DIR),constraints/vrp_func.sdc constraints/vrp_update.sdc,$(C0_SDC))
+
+# ranges of clock-to-output, setup and hold in the hand-off views, for each corner
+view-ranges: handoff
+	python3 flow/view_ranges.py $(BUILD_DIR)/handoff/vrp_slow.lib $(BUILD_DIR)/handoff/vrp_fast.lib \
+	    > $(REPORT_DIR)/view_ranges.txt && cat $(REPORT_DIR)/view_ranges.txt
 
 # the small picture in the README, from the final layout
 doc-picture: final

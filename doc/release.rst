@@ -1,10 +1,10 @@
 Release notes
 =============
 
-Release 1.1 (in preparation)
-----------------------------
+Release 1.1
+-----------
 
-Release 1.1 of ``vrp`` will be stepping C0. It is release 1.0's RTL
+Release 1.1 of ``vrp`` is commit 087d0af, stepping C0. It is release 1.0's RTL
 with a clock gate on each of the 32 SRAM clock pins, so that an SRAM's
 clock runs only in the cycles that use it (Specification, SRAM clocks).
 It was implemented from synthesis on release 1.0's outline, pins, macro
@@ -13,11 +13,21 @@ aging and correlation update from placement on: 10 ps of hold uncertainty
 and 120 ps of transition on every net. Its power at the typical corner on
 the workload run is 132.1 mW, against 206.9 mW for release 1.0.
 
-C0's whole sign-off run with ``--record``, in the working tree of commit
-b96451f, gave ``SIGNOFF PASS`` with 28 checks passed (``runs/release_1_1.rst``). A fresh clone of that
-commit rebuilt the same layout, byte for byte, and its CI run passed. The
-release run, ``make signoff`` from a clean clone with the release bars,
-has not been run yet, so release 1.1 has no release commit.
+Three runs stand behind it (``runs/release_1_1.rst``):
+
+* the whole sign-off run with ``--record``, in the working tree of commit
+  b96451f: ``SIGNOFF PASS``, 28 checks, which renewed the ``vrp_c0`` rows
+  of ``runs/signoff.csv``;
+* ``make signoff`` in a fresh clone of 087d0af, which rebuilt C0 from the
+  RTL, ran the project's own scripts and then the whole sign-off with the
+  release bars: ``SIGNOFF PASS``, every recorded figure repeating;
+* the CI run (``.ci/run``, with an empty home folder) of a fresh clone of
+  b96451f, which passed in 34 minutes; a fresh clone of that commit also
+  rebuilt the same layout, byte for byte.
+
+The RTL freeze was declared again at commit 0322744, and C0's layout is
+that of commit 1c77bda; later commits added the records, the power split
+and the hand-off view ranges.
 
 Delivered views
 ~~~~~~~~~~~~~~~
@@ -41,7 +51,9 @@ Liberty, slow and fast corners         ``handoff/vrp_slow.lib``,               `
 =====================================  ======================================  ==================
 
 Each Liberty view is written in a session of its own corner, timed with the
-functional and update constraints.
+functional and update constraints. ``make view-ranges`` gives their
+clock-to-output, setup and hold ranges; those of the release run are in
+its record.
 
 Results
 ~~~~~~~

@@ -229,6 +229,26 @@ area without the SRAMs.
      - 0 router (and 216 at the notch), 0 DRC
      - 144,675
      - 19,138
+   * - `C0 release run, make signoff in a fresh clone <release_1_1.rst>`_
+     - 087d0af
+     - sign-off with the release bars, PASS (29 checks)
+     - +20.4 (sign-off, SS)
+     - 0
+     - +0.5 func (FF), +0.5 shift (FF), at 10 ps
+     - 0
+     - 0 router (and 216 at the notch), 0 DRC
+     - 144,675
+     - 19,138
+   * - `C0 DRC at the notch, seed 38 whole <release_1_1.rst>`_
+     - 1c77bda layout
+     - ``--only drc --seed 38``, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 judged; 164 stock markers near the edge
+     - not recorded
+     - not recorded
 
 ``signoff.csv`` is written by the sign-off command with ``--record`` and
 holds the figures of the last whole run of each configuration: ``vrp``

@@ -19,9 +19,14 @@ record run                            ``signoff run signoff/vrp_c0.toml --record
 clean-clone rebuild                   ``make gds`` in a fresh clone of b96451f rebuilt the same
                                       synthesized netlist and the same final DEF, byte for byte
 CI, clean clone, empty home folder    ``.ci/run`` on a clone of b96451f: passed, 34 minutes
-release run                           not run: ``make signoff`` from a clean clone with the release
-                                      bars takes about 80 minutes after the record run, more than
-                                      this session had left
+release run, first                    ``make signoff`` in a fresh clone of 8baf94d with the release
+                                      bars: ``SIGNOFF PASS``, 97 minutes; the lock check found no
+                                      locked copy of the specification beside the clone (N/A)
+release run                           ``make signoff`` in a fresh clone of 087d0af beside the
+                                      project, with the release bars: ``SIGNOFF PASS``, 29 checks
+                                      with the lock, 104 minutes; then ``make view-ranges`` there
+DRC draws at the notch                ``--only drc --seed N`` for seeds 1 to 49, each with its own
+                                      ``--out``; seeds 15, 14, 8 and 38 run whole
 ====================================  ================================================================
 
 The first whole run with ``--record`` was killed by the kernel's
@@ -39,6 +44,27 @@ Verdicts
     figures: power_mw=132.09 setup_slack_ns=0.020422 hold_slack_ns=0.000466 synth_cells=105543
              die_area_um2=56069 cell_area_um2=19138 wire_length_um=1.1114e+06
              bench_index_rate_pct=100 bench_miss_latency_cycles=9 timed_endpoints=82856
+
+The release run, in a fresh clone of 087d0af, built C0 from the RTL
+(its synthesized netlist and final DEF equal the record layout's, byte for
+byte), ran the project's own scripts, and then ``signoff run
+signoff/vrp_c0.toml --release -j 8``, alone on the machine::
+
+    SIGNOFF PASS vrp_c0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: bench_index_rate_pct=100 bench_cycles=4973 bench_miss_latency_cycles=9
+             synth_cells=1.0554e+05 die_area_um2=56069 core_area_um2=55040 cell_area_um2=19138
+             wire_length_um=1.1114e+06 power_mw=132.09 period_ns=0.9 setup_slack_ns=0.020422
+             hold_slack_ns=0.000466 timed_endpoints=82856 exceptions=6 excepted_endpoints=8
+             max_delays_ns=0.9
+
+The lock check found none of the 9 locked files missing or changed, and no
+pending row outside the locked list. The record check compared all 16
+recorded figures with ``runs/signoff.csv`` and each repeated exactly. The
+whole ``make signoff`` took 104 minutes, of which the port audit behind
+the exceptions, clocks, constrained and sdc checks ended at 5,520 s and the
+routing check at 5,831 s. The first release run, of 8baf94d in a clone
+elsewhere, gave the same verdict and figures in 97 minutes, with the lock
+check not applicable there, since no locked copy stood beside that clone.
 
 The record run took 109 minutes; the port audit behind the exceptions,
 clocks, constrained and sdc checks was most of it (it ended at 6,118 s).
@@ -88,8 +114,8 @@ Power
 
 Power is sign-off's, at the typical corner on the workload run, split by
 ``make power-groups`` from each run's ``power/instances.tsv``. Release
-1.0's split comes from a ``--only power`` run on A0 rebuilt from f3db4da in
-this session, which gave the same 206.9 mW as its release run. The SRAM
+1.0's split comes from a ``--only power`` run on A0 rebuilt from f3db4da
+for this comparison, which gave the same 206.9 mW as its release run. The SRAM
 rows rest on typical-only views and the limits' fixed figures, so they
 are estimates.
 
@@ -192,6 +218,42 @@ timing, is +231.0 ps (``g_bank[3].g_way[3]``'s gate, from
 table's odd write gate), since the gates are clocked about 100 ps ahead of
 the registers that drive their enables.
 
+Hand-off views
+--------------
+
+``make view-ranges`` reads the Liberty views that ``make handoff`` writes,
+one corner a session, and gives for each clock and arc the range over all
+table points (input slew and output load) and the port of the largest
+value (``make view-ranges`` in the release run's clone):
+
+==============  ==========  ================  ======  ==================  =========================
+View            Clock       Arc               Ports   Range (ps)          Port of the largest
+==============  ==========  ================  ======  ==================  =========================
+slow (SS)       ``clk``     clock to output   364     342.5 to 854.7      ``cmp_mask[1]``
+slow (SS)       ``clk``     setup             761     -209.9 to 169.7     ``cmp_ready``
+slow (SS)       ``clk``     hold              760     87.1 to 219.9       ``scan_in[2]``
+slow (SS)       lite_clk    clock to output   84      371.5 to 796.4      ``scan_out[15]``
+slow (SS)       lite_clk    setup             39      -235.7 to 27.0      ``axi_arvalid``
+slow (SS)       lite_clk    hold              38      115.2 to 248.6      ``axi_wstrb[0]``
+fast (FF)       ``clk``     clock to output   364     209.2 to 470.1      ``cmp_mask[5]``
+fast (FF)       ``clk``     setup             761     -138.8 to 88.3      ``cmp_ready``
+fast (FF)       ``clk``     hold              760     75.3 to 144.9       ``sct_ins_line[7]``
+fast (FF)       lite_clk    clock to output   84      210.2 to 423.9      ``scan_out[15]``
+fast (FF)       lite_clk    setup             39      -139.4 to -1.0      ``axi_arvalid``
+fast (FF)       lite_clk    hold              38      72.2 to 150.8       ``axi_wstrb[0]``
+==============  ==========  ================  ======  ==================  =========================
+
+The fast view's clock-to-output range, 209.2 to 470.1 ps, lies well under
+the slow view's, 342.5 to 854.7 ps, at both ends, so the fast view does not
+carry the slow corner's delays (ports were not compared one by one).
+The arcs count from the clock port, so the block's clock insertion (about
+281 ps to the registers at SS) is inside them: at FF an input must hold 75
+to 145 ps after the edge at ``clk``, which the top meets with its own
+clock-to-output and wire delay or by driving the block's clock port
+earlier than its own registers. The view SDC's ``set_driving_cell`` stays
+out of the arcs: with it left out of the constraints, the fast view came
+out identical, byte for byte.
+
 DRC draws at the notch
 ----------------------
 
@@ -224,37 +286,97 @@ Seed   Windows on the notch edge (y range, um)
 17     156 to 167
 =====  ===========================================================
 
-Seeds 15, 14 and 8 together draw eight of the ten windows; no seed up to
-17 drew the windows from 175 to 187 um and from 194 to 205 um. Those three
-seeds were then run whole (``--only drc --seed N``, each with its own
-``--out``), and the others were stopped once their windows were cut.
+Seeds 18 to 49 were probed in the same way (seed 36's probe was stopped
+before its windows were listed, so it is left out):
+
+=====  ===========================================================
+Seed   Windows on the notch edge (y range, um)
+=====  ===========================================================
+18     107 to 118, 156 to 167, 165 to 177
+19     107 to 118, 146 to 157, 156 to 167
+20     107 to 118, 117 to 128, 136 to 147
+21     117 to 128
+22     117 to 128, 156 to 167
+23     none
+24     107 to 118, 126 to 137, 156 to 167, 165 to 177
+25     107 to 118, 126 to 137, 136 to 147, 165 to 177
+26     117 to 128
+27     146 to 157, 156 to 167
+28     none
+29     165 to 177
+30     107 to 118, 146 to 157, 156 to 167
+31     117 to 128
+32     107 to 118, 126 to 137
+33     107 to 118, 126 to 137
+34     117 to 128, 136 to 147, 146 to 157
+35     146 to 157
+37     none
+38     156 to 167, 194 to 205
+39     107 to 118
+40     156 to 167
+41     117 to 128, 126 to 137, 156 to 167
+42     117 to 128, 136 to 147
+43     156 to 167
+44     117 to 128, 146 to 157
+45     126 to 137, 156 to 167
+46     136 to 147, 146 to 157, 156 to 167, 165 to 177
+47     107 to 118, 136 to 147, 156 to 167
+48     117 to 128
+49     107 to 118, 117 to 128, 165 to 177
+=====  ===========================================================
+
+Some draws also hold a window whose gate layer is only a 0.07 um sliver at
+x = 163.0 um (seeds 4, 5, 10, 12, 24 and 29, at y 151, 181, 190 and
+200 um). Those windows were cut again for seeds 29, 5 and 4 and read on
+every layer: none holds a pin shape at the edge (no M4 or M6 between
+x = 164.0 and 164.3 um), so they lie in the notch beside the edge and are
+not counted.
+
+Seeds 15, 14 and 8 together draw eight of the ten windows; seed 38 draws
+the window from 194 to 205 um. Those four seeds were run whole (``--only
+drc --seed N``, each with its own ``--out``), and the others were stopped
+once their windows were cut. The count below takes every marker of the
+run's ``drc/violations.txt`` whose box reaches within 1 um of the edge
+(x from 163.16 to 165.16 um) above y = 107 um::
+
+    awk '$4>=163.16 && $2<=165.16 && $3>107 {n[$1]++} END {for (r in n) print n[r], r}' drc/violations.txt
 
 =====  =====================  ===========  =====================================================
 Seed   Run                    Verdict      Markers within 1 um of the edge, above y = 107 um
 =====  =====================  ===========  =====================================================
-15     27 min at four jobs    PASS, 3/3    402, all in unjudged stock rules (284 V5.M6.AUX.2,
-                                           80 V2.M3.AUX.2, 15 V6.M7.AUX.2, 11 M1.S.2,
-                                           8 LIG.S.4-5, 4 M4.S.5)
+15     27 min at four jobs    PASS, 3/3    411, all in unjudged stock rules (282 V5.M6.AUX.2,
+                                           80 V2.M3.AUX.2, 25 V6.M7.AUX.2, 11 M1.S.2,
+                                           9 LIG.S.4-5, 4 M4.S.5)
 14     19 min at six jobs     PASS, 3/3    214, all V5.M6.AUX.2 (unjudged stock rule)
 8      19 min at six jobs     PASS, 3/3    138, all V5.M6.AUX.2 (unjudged stock rule)
+38     14 min at eight jobs   PASS, 3/3    164, all in unjudged stock rules (154 V5.M6.AUX.2,
+                                           8 V2.M3.AUX.2, 1 M1.S.2, 1 LIG.S.4-5); 75 of them
+                                           in the window from 194 to 205 um, all V5.M6.AUX.2
 =====  =====================  ===========  =====================================================
 
-Sign-off judges no marker in any of the eight windows; every marker near
-the edge is in a rule that stock blocks break too. The windows from 175 to 187 um and from 194 to 205 um
-are still unchecked. The row ``route_notch_markers`` and its count are
-unchanged, since this is evidence for it and not a change.
+Seed 15's count was 402 in the earlier record, by a narrower cut of the
+same file; the awk line above is the one that gave every count in this
+table. Sign-off judges no marker in any of the nine windows; every marker
+near the edge is in a rule that stock blocks break too. The window from
+175 to 187 um was drawn by none of the 48 seeds probed (seeds 1 to 49
+without 36), while its neighbours were drawn 8 times (165 to 177 um), once
+(185 to 196 um) and once (194 to 205 um): the draw reaches the upper end of
+the edge far less often than a fifth, for a reason that sign-off's
+documentation does not give. That window lies between two drawn ones that
+overlap it by about 2 um each, so the edge between their gate-layer
+extents, from 176.6 to 184.9 um, with 11 of the edge's pins, is not
+covered by any draw. The row ``route_notch_markers``
+and its count are unchanged, since this is evidence for it and not a
+change.
 
 Not run or unchecked
 --------------------
 
-* The release run, ``make signoff`` from a clean clone with the release
-  bars, was not run. The clean clone rebuilt the identical layout, and the
-  record run judged that layout, so the release run is expected to repeat
-  the record; that is not yet shown.
-* The DRC deck has run on eight of the ten windows on the notch's edge
-  (DRC draws at the notch); the two from 175 to 205 um are unchecked.
-* Hand-off views were written (``make handoff``) from the same layout, but
-  their clock-to-output ranges were not read.
+* The DRC deck has run on nine of the ten windows on the notch's edge
+  (DRC draws at the notch); the window from 175 to 187 um, drawn by none
+  of 48 seeds, is unchecked.
+* The hand-off views' ranges were read (Hand-off views), but no top-level
+  timing was run with them, so how they serve at the top is not shown.
 * SRAM timing, power and drop rest on typical-only views and the limits'
   fixed figures, and are estimates. Glitch power is left out, since the
   activity comes from a run without cell delays.

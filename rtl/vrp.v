@@ -113,6 +113,27 @@ module vrp #(
     // The flow stitches the scan chains and drives these outputs from their last flops.
     assign scan_out = 16'b0;
 
+    // port valids and readies
+    // Each is a flop that still holds its last value in the first cycle of its domain's
+    // internal reset, so the reset register masks it there. fill_ready is ports_enabled.
+    wire       queue_ready;
+    wire       buffer_ready;
+    wire [1:0] insert_ready;
+    wire [1:0] retire_ready;
+    wire [1:0] request_valid;
+    wire       complete_valid;
+    wire       write_response;
+    wire       read_response;
+
+    assign uop_ready = queue_ready & ~core_rst;
+    assign idx_ready = buffer_ready & ~core_rst;
+    assign sct_ins_ready = insert_ready & ~{2{core_rst}};
+    assign sct_ret_ready = retire_ready & ~{2{core_rst}};
+    assign miss_valid = request_valid & ~{2{core_rst}};
+    assign cmp_valid = complete_valid & ~core_rst;
+    assign axi_bvalid = write_response & ~lite_rst;
+    assign axi_rvalid = read_response & ~lite_rst;
+
     // micro-op queue
     wire          uop_head_valid;
     wire [63:0]   uop_head_base;
@@ -133,7 +154,7 @@ module vrp #(
         .enable_next  (ports_opening),
         .uop_valid    (uop_valid),
         .uop_data     (uop_data),
-        .uop_ready    (uop_ready),
+        .uop_ready    (queue_ready),
         .head_valid   (uop_head_valid),
         .head_base    (uop_head_base),
         .head_mask    (uop_head_mask),
@@ -160,7 +181,7 @@ module vrp #(
         .enable_next  (ports_opening),
         .idx_valid    (idx_valid),
         .idx_data     (idx_data),
-        .idx_ready    (idx_ready),
+        .idx_ready    (buffer_ready),
         .head_valid   (line_head_valid),
         .head_line    (line_head),
         .line_release (line_release)
@@ -361,16 +382,17 @@ module vrp #(
     vrp_filter u_filter (
         .clk            (clk),
         .rst            (core_rst),
+        .rst_n          (rst_n),
         .scan_en        (scan_en),
         .ports_enabled  (ports_enabled),
         .sct_ins_valid  (sct_ins_valid),
         .sct_ins_line   (sct_ins_line),
         .sct_ins_tag    (sct_ins_tag),
         .sct_ins_last   (sct_ins_last),
-        .sct_ins_ready  (sct_ins_ready),
+        .sct_ins_ready  (insert_ready),
         .sct_ret_valid  (sct_ret_valid),
         .sct_ret_line   (sct_ret_line),
-        .sct_ret_ready  (sct_ret_ready),
+        .sct_ret_ready  (retire_ready),
         .grp_valid      (grp_valid),
         .grp_ready      (grp_ready),
         .grp_uop        (grp_uop),
@@ -466,7 +488,7 @@ module vrp #(
         .res_valid       (res_valid),
         .res_num         (res_num),
         .res_id          (res_id),
-        .miss_valid      (miss_valid),
+        .miss_valid      (request_valid),
         .miss_line       (miss_line),
         .miss_id         (miss_id),
         .miss_write      (miss_write),
@@ -513,7 +535,7 @@ module vrp #(
         .entry_held     (entry_held),
         .done_valid     (done_valid),
         .done_seq       (done_seq),
-        .cmp_valid      (cmp_valid),
+        .cmp_valid      (complete_valid),
         .cmp_tag        (cmp_tag),
         .cmp_mask       (cmp_mask),
         .cmp_ready      (cmp_ready),
@@ -539,14 +561,14 @@ module vrp #(
         .axi_wvalid      (axi_wvalid),
         .axi_wready      (axi_wready),
         .axi_bresp       (axi_bresp),
-        .axi_bvalid      (axi_bvalid),
+        .axi_bvalid      (write_response),
         .axi_bready      (axi_bready),
         .axi_araddr      (axi_araddr),
         .axi_arvalid     (axi_arvalid),
         .axi_arready     (axi_arready),
         .axi_rdata       (axi_rdata),
         .axi_rresp       (axi_rresp),
-        .axi_rvalid      (axi_rvalid),
+        .axi_rvalid      (read_response),
         .axi_rready      (axi_rready),
         .core_ready      (ports_enabled),
         .core_empty      (core_empty),

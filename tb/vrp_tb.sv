@@ -773,11 +773,11 @@ module vrp_tb;
   task automatic core_step();
     int c;
     c = cyc;
-    // The synchronizer takes two edges and the output registers a third, so outputs are
-    // judged from the third cycle after the pin falls until the sweep has ended.
+    // The synchronizer takes two edges, and no port may take a transfer in the internal
+    // reset, so outputs are judged from the cycle after that second edge until the sweep has ended.
     if (!core_live()) begin
       idle_core_inputs();
-      if (c >= core_low_cycle + 3 &&
+      if (c >= core_low_cycle + 2 &&
           (idx_ready !== 1'b0 || uop_ready !== 1'b0 || sct_ins_ready !== 2'b00 || sct_ret_ready !== 2'b00 ||
            fill_ready !== 2'b00 || miss_valid !== 2'b00 || cmp_valid !== 1'b0))
         fail($sformatf("core port valid or ready not low in reset or sweep (idx %b uop %b ins %b ret %b fill %b miss %b cmp %b)",
@@ -894,7 +894,7 @@ module vrp_tb;
       axi_arvalid = 1'b0;
       axi_bready = 1'b0;
       axi_rready = 1'b0;
-      if (l >= lite_low_cycle + 3 &&
+      if (l >= lite_low_cycle + 2 &&
           (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_bvalid !== 1'b0 || axi_arready !== 1'b0 || axi_rvalid !== 1'b0))
         fail("AXI4-Lite valid or ready not low in lite reset");
       if (axi_phase != AXI_IDLE) begin

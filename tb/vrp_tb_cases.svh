@@ -951,6 +951,19 @@
     for (int round = 0; round < 4; round++)
       short_core_reset(round);
 
+    // the neighbours are reset with the block, so every core input falls with rst_n, inserts included
+    $display("core resets with scatter traffic in flight");
+    for (int round = 0; round < 80; round++) begin
+      fork
+        random_mix(1000, 60, 20);
+        cycles(30 + (37 * round) % 120);
+      join_any
+      stop_generator();
+      core_reset(2 + round % 5, 0);
+      wait_core_live();
+    end
+    drain("core resets with scatter traffic");
+
     $display("lite reset alone in mid-traffic");
     apply_credits(32'h0000_0406, "lite reset");
     fork

@@ -52,10 +52,17 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# The port budgets count from the mean clock arrival at the port registers, which the SDC
+# can only name once the tree is built. An ideal latency near the tree's insertion at SS
+# puts ports and registers on one edge meanwhile. Without it the estimate charges its own
+# tree to every output and none to the inputs.
+set_clock_latency 280 [all_clocks]
+
 synthesize -effort medium -stages $out_dir/stages
 write_netlist $out_dir/synth.v
 
 report_results > $out_dir/synth_results.txt
+report_estimate -path_count 2 > $out_dir/synth_estimate.txt
 report_cell_usage -flat > $out_dir/synth_cells.txt
 
 # threshold mix: slvt is capped at 35% of the cells

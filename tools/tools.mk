@@ -110,7 +110,7 @@ $(REPORT_DIR)/6_final.png: $(BUILD_DIR)/6_final_picture.inputs
 
 # sign-off's early check of constraints and taps on the placed layout
 early: $(BUILD_DIR)/3_place.odb
-	signoff run signoff/vrp_c0.toml --early $(BUILD_DIR)/3_place.def --out build/signoff/vrp_c0.early -j $(FLOW_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff/$(SIGNOFF_NAME).early -j $(FLOW_THREADS)
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(ROUTER_RUN) flow/check_floorplan.tcl

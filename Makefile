@@ -9,7 +9,7 @@ include tools/sram_clock.mk
 include model/model.mk
 
 # the stepping that the sign-off targets build and judge
-SIGNOFF_NAME = vrp_c0
+SIGNOFF_NAME = vrp_c1
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_OUT = build/signoff
 

@@ -1,6 +1,7 @@
 include = ["signoff/vrp.limits.toml", "signoff/vrp_common.toml"]
 
-# C0 is timed from synthesis on with the aging and correlation update: 10 ps of hold
+# C1 is C0 with its port valids and readies masked by the internal resets, laid out anew from
+# synthesis. Like C0 it is timed with the aging and correlation update: 10 ps of hold
 # uncertainty and 120 ps of transition on every net (constraints/vrp_update.sdc).
 
 [vars]

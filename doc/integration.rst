@@ -49,9 +49,11 @@ inner vertical edge of the notch    AXI4-Lite, ``lite_clk``, ``lite_rst_n``
 ==================================  ==========================================
 
 Every port is driven or loaded at the block edge by one register through a
-buffer. The input and output budgets assumed for the neighbours are those
-of the Interface chapter's port tables; they count from the mean clock
-arrival at the block's port registers.
+buffer, except that a valid or ready output also passes the gate of its
+domain's internal reset (Interface, Handshakes). The input and output
+budgets assumed for the neighbours are those of the Interface chapter's port
+tables; they count from the mean clock arrival at the block's port
+registers.
 
 Power
 -----
@@ -72,8 +74,9 @@ Configuration
 
 After each core reset the block copies ``CREDITS`` from the AXI4-Lite
 registers. The count must not exceed the L2 queue's entries for each
-channel. A change of ``CREDITS`` takes effect only through ``CONTROL.apply``,
-which waits until the block is empty.
+channel, and the full rate needs as many as the L2's credit return delay
+requires (Interface, Throughput and latency). A change of ``CREDITS`` takes
+effect only through ``CONTROL.apply``, which waits until the block is empty.
 
 Steppings and views
 -------------------

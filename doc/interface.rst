@@ -23,10 +23,11 @@ most 50 ps of skew between them, because the block times every path between
 the domains synchronously with a 50 ps allowance.
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer of its own clock. Its internal reset therefore starts within two
-edges of the pin going low and ends two edges after the pin goes high. While
-a domain is in reset, every ``valid`` and ``ready`` output of its ports is low,
-so no port accepts a transfer while the logic behind it is in reset.
+synchronizer of its own clock. Its internal reset therefore starts at the
+second edge that samples the pin low and ends at the second edge that samples
+it high. Every ``valid`` and ``ready`` output of a domain's ports is low from
+the first cycle of its internal reset until the reset ends, so no port
+accepts a transfer while the logic behind it is in reset.
 
 Core reset (``rst_n`` alone)
   Every queue and table of the core domain is emptied and every counter is
@@ -37,8 +38,10 @@ Core reset (``rst_n`` alone)
   then copies the configuration registers (``CREDITS``) from the AXI4-Lite
   domain, and its credit counters start at that count. A core reset is
   applied only together with the core's L1D, load unit and L2 queue: the L2
-  returns no fill and no credit for a request made before the reset. The
-  AXI4-Lite domain and its registers are not disturbed.
+  returns no fill and no credit for a request made before the reset. From
+  the cycle in which ``rst_n`` falls, a neighbour may lower any valid without
+  a transfer, and a transfer made before the internal reset starts is lost
+  with the reset. The AXI4-Lite domain and its registers are not disturbed.
 
 AXI4-Lite reset (``lite_rst_n`` alone)
   The AXI4-Lite slave and its registers return to their reset values. An
@@ -51,10 +54,11 @@ Handshakes
 
 A transfer on a valid/ready port happens at a rising edge at which both
 ``valid`` and ``ready`` are high. Once ``valid`` is high it stays high, with
-its payload unchanged, until the transfer. ``ready`` may rise and fall
-without a transfer. The two channels of a two-channel port are independent;
-channel 0 is in the low half of every bus (``sct_ins_line[57:0]``,
-``sct_ins_tag[5:0]``, ``fill_id[7:0]``, ``miss_line[57:0]``, and so on).
+its payload unchanged, until the transfer, except at a reset (Clocks and
+resets). ``ready`` may rise and fall without a transfer. The two channels of
+a two-channel port are independent; channel 0 is in the low half of every
+bus (``sct_ins_line[57:0]``, ``sct_ins_tag[5:0]``, ``fill_id[7:0]``,
+``miss_line[57:0]``, and so on).
 
 The miss-request port is credit-based instead. Channel ``k`` may send a
 request (``miss_valid[k]`` high for one cycle) only while it holds a credit,
@@ -62,8 +66,9 @@ and each request spends one. The L2 queue returns a credit by a one-cycle
 pulse on ``miss_credit[k]``. Each channel starts with the count in
 ``CREDITS`` at the end of a core reset, or after an applied change.
 
-Every input is registered at the block edge and every output comes from a
-register.
+Every input is registered at the block edge. Every output comes from a
+register, except that each ``valid`` and ``ready`` output is a register gated
+by its domain's internal reset, which is itself a register.
 
 Ports
 -----
@@ -184,7 +189,11 @@ Miss requests
 Every active element of a micro-op is resolved to a miss-table entry: a new
 entry for a line that the block is not tracking, or an existing one for a
 line that it requested recently. The 8-entry recent-line file remembers the
-last lines that were allocated. A line is requested again, with a new ID,
+last lines that were allocated. A micro-op is resolved in beats of
+``LANES`` elements (with ``LANES = 8``, one for each half of its mask that
+has an active element). The file is compared once for each beat, so every
+lane of a beat meets it as it stood when the beat started, even when the
+beat takes more than one cycle. A line is requested again, with a new ID,
 once its entry has left that file. A gather element never joins an entry
 that a scatter's insert has reached since (see Ordering), and a scatter
 element never joins an entry that was allocated without write intent, so a
@@ -219,11 +228,14 @@ Micro-ops, inserts and retires follow these rules.
 
 1. Micro-ops of both kinds arrive in program order. The inserts of a
    scatter carry its tag, and its last insert has ``sct_ins_last`` set.
-   The core offers inserts in program order over the two channels, never an
-   insert before an older one, and offers a younger scatter's inserts only
-   after the older one's last insert has been taken. Retires come in program
-   order, each after its own insert was taken and after every older micro-op
-   has completed.
+   The core sends either one insert for each line that the scatter writes
+   or one for each active element. Each insert counts once toward the limit
+   of rule 4 and needs a retire of its own. The core may offer a scatter's
+   inserts from the cycle in which it offers the micro-op. It offers them in
+   program order over the two channels, never an insert before an older one,
+   and offers a younger scatter's inserts only after the older one's last
+   insert has been taken. Retires come in program order, each after its own
+   insert was taken and after every older micro-op has completed.
 2. A scatter micro-op with at least one active element is a barrier. The
    block takes its inserts only once it has passed the filter lookup stage,
    so every older gather has looked up. Micro-ops younger than it wait ahead
@@ -263,7 +275,8 @@ Index line write and read on one bank pair     the read goes first; the write wa
 Two fills for one ID                           the first is used, the second is dropped and counted
 Fill and allocation on one ID                  the fill is dropped and counted (a free ID is not outstanding)
 Two new lines and the two ID parities          one of each parity; a lone line takes the parity with more free IDs
-Two lanes of one micro-op on one line          one entry; the lanes share its ID
+Two lanes of one beat on one line              one entry; the lanes share its ID
+Both beats of a micro-op on one line           with ``LANES = 8``, a lane of the second beat joins an entry of the first only while that entry is still in the recent-line file, else the line is requested again with a new ID
 A lane on a line allocated the cycle before    joins that entry (the coalescer compares against the last two slots)
 Completion of several micro-ops                in micro-op order; the order of elements within a micro-op is free
 =============================================  ==============================================
@@ -271,12 +284,29 @@ Completion of several micro-ops                in micro-op order; the order of e
 Throughput and latency
 ----------------------
 
-In gather-only traffic with 32-bit indices the block takes ``LANES`` indices
-a cycle, and allocates up to two new lines a cycle. A micro-op that needs
-more than two new lines takes one extra cycle for each further pair. With no
-contention, an index line that arrives with its micro-op already waiting
-leads to the first miss request 10 cycles later: index line in (I1) to miss
-request out (M2), at most 12 cycles.
+In gather-only traffic with 32-bit indices and enough credits (below), the
+block takes ``LANES`` indices a cycle, and allocates up to two new lines a
+cycle. A micro-op that needs more than two new lines takes one extra cycle
+for each further pair. With no contention, an index line whose micro-op is
+already waiting leads to the first miss request 9 cycles after the cycle in
+which the line is taken. The line is taken in I1 and the request is offered
+in M2, ten pipeline stages counted inclusively (Specification, Pipeline),
+within the 12-cycle limit.
+
+Each miss-request channel keeps the full rate only while its credits cover
+its credit loop. Let d be the L2's credit return delay, in cycles from the
+edge that takes a request to the edge that takes its ``miss_credit`` pulse.
+A credit is spent in the cycle before ``miss_valid`` and can be spent again
+two cycles after its pulse, because ``miss_credit`` is registered at the
+pins, so it comes round every d + 3 cycles. A channel that sends a request
+every n cycles (n = 1 with ``LANES = 16`` and two new lines in every
+micro-op, n = 2 with ``LANES = 8``) needs ``CREDITS`` of at least
+(d + 3) / n, rounded up. The reset value of 8 therefore covers d = 5 at
+``LANES = 16``, and the largest value, 16, covers d = 13. A channel short of
+credits makes its requests wait, and a waiting request spends its credit at
+its pick, three cycles before ``miss_valid``. The channel then stays on that
+path while new lines keep coming and sends ``CREDITS`` / (d + 5) requests a
+cycle (73% of the rate with 8 credits, d = 6 and ``LANES = 16``).
 
 Each filter bank does one insert or retire (a read and a write) every two
 cycles. An insert channel takes at most one insert every three cycles, and a

@@ -273,11 +273,19 @@ them.
    scatters included. A scatter's elements complete when their
    write-intent lines are filled. A micro-op with a zero mask completes with
    one beat whose mask is zero.
-2. The core offers a scatter's inserts in program order, and retires a line
-   only after all the scatter's inserts are taken and every older micro-op
-   has completed. The pipeline model also lets the core offer a younger
-   scatter's inserts as soon as the older one's are all offered, and they
-   wait at the pins.
+2. The core offers a scatter's inserts in program order, and a younger
+   scatter's inserts only after the older one's last insert has been taken.
+   It retires each line after that line's own insert has been taken and
+   every older micro-op has completed. Both models retire a scatter's lines
+   only once all its inserts are taken, so a retire ahead of a later insert
+   is covered by the testbench alone, which retires each line after its own
+   insert (``retire_behind_waiting_insert``). The pipeline model also offers
+   a younger scatter's inserts as soon as the older one's are all offered,
+   and they wait at the pins. That is a freedom of the model, not of the
+   core. A younger scatter may reuse the tag of an older one that completed
+   before its last insert was taken, and the block then tells the younger
+   one's inserts from the barrier's own only by their arrival after that
+   last insert. An earlier offer could be counted in the older barrier.
 3. An insert is taken only when its write counts it. The barrier is done
    when every insert of the scatter is counted, not when the marked last
    one is (pipeline variants 1 and 5).

@@ -72,9 +72,10 @@ M1     miss table         grant and free-list head update; miss-table and elemen
 M2     miss table         miss-table and element-map writes; request registered at the pins, one credit spent
 =====  =================  ======================================================
 
-That is ten cycles from index line to request, two under the 12-cycle
-budget. Back-pressure upstream of C2 is registered through skid buffers, so
-no stall signal crosses more than one stage.
+The line is taken at the pins in I1 and its request is offered in M2, which
+gives the latency in Interface, Throughput and latency. Back-pressure
+upstream of C2 is registered through skid buffers, so no stall signal
+crosses more than one stage.
 
 Units
 -----
@@ -109,9 +110,10 @@ uses this active mask. Each micro-op is given its order number (``grp_seq``)
 as it enters the queue: 7 bits, one more for each micro-op, starting at 0
 after a core reset.
 
-``uop_ready`` is a flop. It is set when at most six micro-ops are in the
-queue after an edge and the core ports are open in the next cycle, which
-leaves room for one in the pin register and one more taken in that cycle.
+``uop_ready`` comes from a flop that is set when at most six micro-ops are
+in the queue after an edge and the core ports are open in the next cycle,
+which leaves room for one in the pin register and one more taken in that
+cycle.
 
 Index buffer
 ~~~~~~~~~~~~
@@ -136,9 +138,9 @@ in that pair's write register, and the next cycle is free for it because a
 pair is never read in two cycles running. A line is read only after its
 write is done.
 
-``idx_ready`` is a flop. It is set when at most 126 lines taken are still
-unread from the SRAMs after an edge and the core ports are open in the next
-cycle, so a new line never overwrites an unread one.
+``idx_ready`` comes from a flop that is set when at most 126 lines taken
+are still unread from the SRAMs after an edge and the core ports are open in
+the next cycle, so a new line never overwrites an unread one.
 
 Extract and address generation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,8 +399,9 @@ Reset clears the set-pending, full and overflow flops. From the first cycle
 after the reset synchronizer releases, the filter writes zero into set 0 to
 63 of all sixteen SRAMs at once, one set a cycle. ``sweep_busy`` is high
 from reset to the end of the 64th sweep cycle, and ``grp_ready`` stays low
-meanwhile. The ready registers of the scatter channels follow
-``ports_enabled`` one cycle later.
+meanwhile. The ready registers of the scatter channels open one cycle
+after ``ports_enabled``, and their ports close with ``core_rst`` (Wrappers
+and top).
 
 Other filter signals
 ^^^^^^^^^^^^^^^^^^^^
@@ -615,10 +618,11 @@ when ``axi_arready`` is high, which it is while no read is in progress.
 handshake, or at the second for a counter. The counter select is
 registered at the address handshake, the core registers the selected
 counter in every cycle, and the lite side samples that snapshot at the
-second ``lite_clk`` edge after the select changed. The three readies are flops masked by
-``lite_rst``, so the slave takes an access in the first cycle after its
-reset. Every ready and valid output is low while ``lite_rst`` is high, and
-an access in progress is dropped.
+second ``lite_clk`` edge after the select changed. The three readies,
+``axi_bvalid`` and ``axi_rvalid`` are flops masked by ``lite_rst``. Every
+ready and valid output is therefore low from the first cycle of
+``lite_rst``, and the readies rise in the first cycle after it, so the
+slave takes an access then. An access in progress is dropped.
 
 The two low address bits are ignored for every register. A write to
 ``CREDITS`` changes byte 0 (channel 0) and byte 1 (channel 1) where their
@@ -677,6 +681,22 @@ low, keeps the read data until the next read, writes with both high without
 changing the read data, and corrupts the whole array and the read data when
 the enable or the address is unknown while the macro may be enabled.
 
+The core ports are enabled (``ports_enabled``) while the core is out of
+reset and the filter's sweep is done. The ready flops of the index line and
+micro-op ports are loaded one cycle ahead from ``ports_opening``, which the
+top forms from a count of the sweep's cycles, so they open in the first
+cycle after the sweep, together with the other ports. An assertion checks
+that ``ports_enabled`` follows ``ports_opening`` by one cycle.
+
+The top masks every valid and ready flop of a core port after the flop with
+``core_rst``, the inverse of the synchronizer's second flop, because in the
+first cycle of the internal reset the flop still holds its last value.
+``fill_ready`` is ``ports_enabled`` itself. Every valid and ready output of
+the core ports is therefore low from the first cycle of the internal reset.
+
+``scan_out`` is driven to zero in the RTL. The flow drives it from the ends
+of the chains that it stitches.
+
 SRAM clocks
 ~~~~~~~~~~~
 
@@ -725,18 +745,6 @@ two units fails when a macro is enabled while its gate is closed.
 In ``shift`` the gates pass every tester clock edge, as do all the
 block's clock gates, and the SRAMs take whatever their enables carry. The
 sweep after the next core reset clears what that leaves in the filter.
-
-The core ports are enabled (``ports_enabled``) while the core is out of
-reset and the filter's sweep is done. The output ports must come straight
-from flops, so the ready flops of the index line and micro-op ports are
-loaded one cycle ahead from ``ports_opening``, which the top forms from a
-count of the sweep's cycles. They open in the first cycle after the sweep,
-together with the other ports, and fall at the first edge of the core's
-internal reset, so they are low from its second cycle on. An assertion
-checks that ``ports_enabled`` follows ``ports_opening`` by one cycle.
-
-``scan_out`` is driven to zero in the RTL. The flow drives it from the ends
-of the chains that it stitches.
 
 Unit boundaries
 ---------------

@@ -1,0 +1,1 @@
+s/^\( *assign axi_rvalid = read_response\) & ~lite_rst;/\1;/

@@ -81,16 +81,22 @@ effect only through ``CONTROL.apply``, which waits until the block is empty.
 Steppings and views
 -------------------
 
-Release 1.1 delivers one routed database, stepping C0, timed with 10 ps of
-hold uncertainty and 120 ps of transition on every net. It has release
-1.0's outline, pins and SRAM places, so the top's floorplan serves it
-unchanged. Its clock tree is built anew, so the top must balance its clock
-to C0's own insertion (Specification, Clock trees, and the release record),
-not to A0's or B0's. ``make handoff`` writes its views: LEF, Liberty for
-the slow and fast corners (each written in a session of its own, without
-the block's own port drivers and loads), netlist, SPEF, SDC and GDS.
-Release 1.0's A0 and B0 views are built from commit f3db4da (Release
-notes).
+Release 1.1.1 delivers one routed database, stepping C1, timed with 10 ps
+of hold uncertainty and 120 ps of transition on every net. It replaces
+release 1.1's C0, whose port valids and readies could still be high in the
+first cycle of an internal reset. It has release 1.0's outline, pins and
+SRAM places, so the top's floorplan serves it unchanged. Its clock tree is
+built anew, so the top must balance its clock to C1's own insertion
+(Specification, Clock trees, and the release record), not to C0's.
+``make handoff`` writes its views: LEF, Liberty for the slow and fast
+corners (each written in a session of its own, without the block's own port
+drivers and loads), netlist, SPEF, GDS, and the SDC of each mode at each
+corner. Each SDC is written from the final layout's timing at its corner and
+needs no other file: the port budgets name the register whose clock
+arrival is nearest the mean of the port registers at that corner
+(``-reference_pin``), which is the netlist's own, as sign-off timed them.
+C0's views are built from commit 087d0af and release 1.0's A0 and B0 views
+from commit f3db4da (Release notes).
 
 Every SRAM clock is gated inside the block, and every gate passes the clock
 while ``scan_en`` is 1, so the top's scan and clock control need nothing

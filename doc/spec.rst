@@ -954,14 +954,24 @@ B0           1.0           a hold and transition ECO on the routed A0 database, 
                            with the update
 C0           1.1           the flow from synthesis, with the SRAM clock gates, timed
                            with the update from placement on
+C1           1.1.1         the flow from synthesis, with the port valids and readies
+                           masked by the internal resets, timed as C0
 ===========  ============  =========================================================
 
 A0 and B0 are built from the release 1.0 commit (Release notes). C0 is the
 release 1.0 RTL with the SRAM clock gates (SRAM clocks) and is implemented
 afresh on the release 1.0 outline, pins, macro placement, power grid and
-floorplan scripts. Its sign-off configuration is ``signoff/vrp_c0.toml``,
-which adds a goal of at most 150 mW of power at the typical corner on the
-workload run. The RTL freeze was lifted for the clock gates alone, with the
-power report of release 1.0 as its reason (206.9 mW, of which 95.6 mW was
-the clock-pin energy of 32 ungated SRAM clock pins), and is declared again
-at commit 0322744, the RTL from which C0 was placed.
+floorplan scripts, with a goal of at most 150 mW of power at the typical
+corner on the workload run. The RTL freeze was lifted for the clock gates
+alone, with the power report of release 1.0 as its reason (206.9 mW, of
+which 95.6 mW was the clock-pin energy of 32 ungated SRAM clock pins), and
+was declared again at commit 0322744, the RTL from which C0 was placed.
+
+C1 is C0's RTL with every port valid and ready masked by its domain's
+internal reset (Wrappers and top) and the filter's insert assertion relaxed
+at a core reset. It is laid out from synthesis on C0's outline, pins, macro
+places, power grid and scripts, and synthesis gives every clock an ideal
+latency near the tree's insertion, so that the port budgets are estimated
+from the registers' clock as the layout times them. Its sign-off
+configuration is ``signoff/vrp_c1.toml``, C0's with the same limits and
+power goal. The RTL is frozen again at commit 26681ad.

@@ -249,9 +249,60 @@ area without the SRAMs.
      - 0 judged; 164 stock markers near the edge
      - not recorded
      - not recorded
+   * - `C0's RTL on a new machine, reference <c1_implementation.rst>`_
+     - d90e2ec
+     - final, extracted
+     - 0 (flow's timer)
+     - 0
+     - +5.24 at 10 ps
+     - 0
+     - 0, and 216 at the notch
+     - not recorded
+     - not recorded
+   * - `C1 RTL, masks inside the units <c1_implementation.rst>`_
+     - working tree before 26681ad
+     - final, extracted
+     - -8.4 (flow's timer)
+     - -108.4
+     - +5.14 at 10 ps
+     - 0
+     - 0, and 216 at the notch; 15 transition misses at SRAM taps (121.9 ps)
+     - not recorded
+     - not recorded
+   * - `C1 RTL, masks at the top, earlier synthesis script <c1_implementation.rst>`_
+     - 26681ad
+     - final, extracted
+     - 0 (flow's timer)
+     - 0
+     - +5.63 at 10 ps
+     - 0
+     - 0, and 216 at the notch; 22 transition misses on clock nets (132.3 ps)
+     - not recorded
+     - not recorded
+   * - `C1, synthesis with ideal clock latency <c1_implementation.rst>`_
+     - b936350
+     - final, extracted
+     - 0 (flow's timer)
+     - 0
+     - +5.12 at 10 ps
+     - 0
+     - 0, and 216 at the notch
+     - 138,997
+     - 18,972
+   * - `C1, sign-off slack and electrical only <c1_implementation.rst>`_
+     - b936350 layout
+     - ``--only slack,electrical``, PASS
+     - +22.1 (sign-off, SS)
+     - 0
+     - +2.5 func and shift (FF), at 10 ps
+     - not run
+     - not run
+     - 138,997
+     - 18,972
 
 ``signoff.csv`` is written by the sign-off command with ``--record`` and
 holds the figures of the last whole run of each configuration: ``vrp``
-(A0) and ``vrp_b0`` of release 1.0, and ``vrp_c0``.
+(A0) and ``vrp_b0`` of release 1.0, ``vrp_c0`` of release 1.1, and
+``vrp_c1``.
 
 Testbench and mutant runs are recorded in `mutants.rst <mutants.rst>`_.

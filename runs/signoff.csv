@@ -49,3 +49,19 @@ vrp_c0,setup_slack_ns,0.020422
 vrp_c0,synth_cells,105543
 vrp_c0,timed_endpoints,82856
 vrp_c0,wire_length_um,1.11142e+06
+vrp_c1,bench_cycles,4973
+vrp_c1,bench_index_rate_pct,100
+vrp_c1,bench_miss_latency_cycles,9
+vrp_c1,cell_area_um2,18971.5
+vrp_c1,core_area_um2,55040.1
+vrp_c1,die_area_um2,56068.8
+vrp_c1,excepted_endpoints,8
+vrp_c1,exceptions,6
+vrp_c1,hold_slack_ns,0.002486
+vrp_c1,max_delays_ns,0.9
+vrp_c1,period_ns,0.9
+vrp_c1,power_mw,130.51
+vrp_c1,setup_slack_ns,0.0221
+vrp_c1,synth_cells,104981
+vrp_c1,timed_endpoints,82856
+vrp_c1,wire_length_um,1.06005e+06

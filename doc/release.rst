@@ -1,10 +1,58 @@
 Release notes
 =============
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 of ``vrp`` is stepping C1. It corrects release 1.1: in C0
+the port valids and readies of a domain still held their last values in
+the first cycle of its internal reset, so transfers could be made at the
+edge that ends that cycle. C1 masks each of them with the domain's internal
+reset register (Interface, Clocks and resets) and accepts a scatter insert
+withdrawn once ``rst_n`` has fallen. It is laid out from synthesis on C0's
+outline, pins, macro places, power grid and scripts and timed as C0, so a
+top's floorplan serves it unchanged, but its clock tree and views are its
+own (Integration notes, Steppings and views). Its power at the typical
+corner on the workload run is 130.5 mW.
+
+The hand-off SDC is now one file for each mode and corner, written from
+the final layout's timing and read back once by ``make handoff``; release
+1.1's SDC files sourced files that chip integration does not have.
+
+The whole sign-off run with ``--record`` gave ``SIGNOFF PASS`` (28 checks)
+and renewed the ``vrp_c1`` rows of ``runs/signoff.csv``
+(``runs/c1_implementation.rst``). The RTL is frozen at commit 26681ad.
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+Every view is built from the checkout by ``make``, and none is committed.
+They lie under ``build/vrp``.
+
+=====================================  ======================================  ==================
+View                                   Where                                   Built by
+=====================================  ======================================  ==================
+routed database                        ``6_final.odb``, and ``6_final.def``    ``make gds``
+GDS, cells and SRAMs merged            ``6_final.gds``, ``handoff/vrp.gds``    ``make gds``
+netlist                                ``handoff/vrp.v``                       ``make handoff``
+SPEF                                   ``handoff/vrp.spef``                    ``make handoff``
+SDC by mode and corner                 ``handoff/vrp_func_slow.sdc``,          ``make handoff``
+                                       ``vrp_func_fast.sdc``,
+                                       ``vrp_shift_slow.sdc``,
+                                       ``vrp_shift_fast.sdc``
+LEF                                    ``handoff/vrp.lef``                     ``make handoff``
+Liberty, slow and fast corners         ``handoff/vrp_slow.lib``,               ``make handoff``
+                                       ``vrp_fast.lib``
+=====================================  ======================================  ==================
+
+The figures against the targets are in the README's target table, each
+with the run that gave it.
+
 Release 1.1
 -----------
 
-Release 1.1 of ``vrp`` is commit 087d0af, stepping C0. It is release 1.0's RTL
+Release 1.1 of ``vrp`` is commit 087d0af, stepping C0, which release 1.1.1
+replaces. HEAD no longer builds C0; it is rebuilt from its own commit. It is release 1.0's RTL
 with a clock gate on each of the 32 SRAM clock pins, so that an SRAM's
 clock runs only in the cycles that use it (Specification, SRAM clocks).
 It was implemented from synthesis on release 1.0's outline, pins, macro

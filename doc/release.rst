@@ -4,7 +4,8 @@ Release notes
 Release 1.1.1
 -------------
 
-Release 1.1.1 of ``vrp`` is stepping C1. It corrects release 1.1: in C0
+Release 1.1.1 of ``vrp`` is commit b1dd3eb, stepping C1. It corrects
+release 1.1: in C0
 the port valids and readies of a domain still held their last values in
 the first cycle of its internal reset, so transfers could be made at the
 edge that ends that cycle. C1 masks each of them with the domain's internal
@@ -19,9 +20,20 @@ The hand-off SDC is now one file for each mode and corner, written from
 the final layout's timing and read back once by ``make handoff``; release
 1.1's SDC files sourced files that chip integration does not have.
 
-The whole sign-off run with ``--record`` gave ``SIGNOFF PASS`` (28 checks)
-and renewed the ``vrp_c1`` rows of ``runs/signoff.csv``
-(``runs/c1_implementation.rst``). The RTL is frozen at commit 26681ad.
+Three runs stand behind it (``runs/c1_implementation.rst``):
+
+* the whole sign-off run with ``--record``, in the working tree of commit
+  ff9d751: ``SIGNOFF PASS``, 28 checks, which wrote the ``vrp_c1`` rows of
+  ``runs/signoff.csv``;
+* ``make signoff`` in a fresh clone of b1dd3eb, which rebuilt C1 from the
+  RTL, ran the project's own scripts and then the whole sign-off with the
+  release bars: ``SIGNOFF PASS``, 29 checks, every recorded figure
+  repeating;
+* the CI run (``.ci/run``, with an empty home folder) of a fresh clone of
+  b1dd3eb, which passed in 30 minutes.
+
+Both clones rebuilt the record layout byte for byte (synthesized netlist
+and final DEF). The RTL is frozen at commit 26681ad.
 
 Delivered views
 ~~~~~~~~~~~~~~~

@@ -299,6 +299,26 @@ area without the SRAMs.
      - not run
      - 138,997
      - 18,972
+   * - `C1 whole sign-off run with --record <c1_implementation.rst>`_
+     - b936350 layout, ff9d751 checkout
+     - sign-off, PASS (28 checks)
+     - +22.1 (sign-off, SS)
+     - 0
+     - +2.5 func (FF), +2.5 shift (FF), at 10 ps
+     - 0
+     - 0 router (and 216 at the notch), 0 DRC
+     - 138,997
+     - 18,972
+   * - `C1 release run, make signoff in a fresh clone <c1_implementation.rst>`_
+     - b1dd3eb
+     - sign-off with the release bars, PASS (29 checks)
+     - +22.1 (sign-off, SS)
+     - 0
+     - +2.5 func (FF), +2.5 shift (FF), at 10 ps
+     - 0
+     - 0 router (and 216 at the notch), 0 DRC
+     - 138,997
+     - 18,972
 
 ``signoff.csv`` is written by the sign-off command with ``--record`` and
 holds the figures of the last whole run of each configuration: ``vrp``

@@ -174,3 +174,20 @@ of each mode and corner loaded into a fresh timing run without a warning;
 the budgets' reference register is ``u_idx_buffer.hold_line1[344]`` at the
 slow corner and ``u_filter.g_bank[0].bank_overflow_retires[186]`` at the
 fast one for ``clk``.
+
+Release run
+-----------
+
+``make signoff`` in a fresh clone of commit b1dd3eb beside the project,
+with the release bars, took 92 minutes from an empty build folder. Its
+synthesized netlist and final DEF equal the record layout's, byte for byte.
+The project's own scripts passed, then::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS vrp_c1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every one of the 16 recorded figures repeated exactly (setup +22.1 ps, hold
++2.486 ps, 130.51 mW, 104,981 synthesized cells). The CI run of a fresh
+clone of the same commit, ``.ci/run`` with an empty home folder, passed in
+30 minutes while the release run shared the machine.

@@ -1,6 +1,6 @@
 # hand-off constraints of one mode at one corner, written from the final layout's timing
 # Every budget is written with the register that sign-off's mean clock arrival picks at
-# this corner, so the file needs no helper and no clock-tree variable to load.
+# this corner, so the file sources nothing and needs no clock-tree variable to load.
 set build $::env(BUILD_DIR)
 set corner $::env(VIEW_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -296,17 +296,28 @@ within the 12-cycle limit.
 Each miss-request channel keeps the full rate only while its credits cover
 its credit loop. Let d be the L2's credit return delay, in cycles from the
 edge that takes a request to the edge that takes its ``miss_credit`` pulse.
-A credit is spent in the cycle before ``miss_valid`` and can be spent again
-two cycles after its pulse, because ``miss_credit`` is registered at the
-pins, so it comes round every d + 3 cycles. A channel that sends a request
-every n cycles (n = 1 with ``LANES = 16`` and two new lines in every
-micro-op, n = 2 with ``LANES = 8``) needs ``CREDITS`` of at least
-(d + 3) / n, rounded up. The reset value of 8 therefore covers d = 5 at
-``LANES = 16``, and the largest value, 16, covers d = 13. A channel short of
-credits makes its requests wait, and a waiting request spends its credit at
-its pick, three cycles before ``miss_valid``. The channel then stays on that
-path while new lines keep coming and sends ``CREDITS`` / (d + 5) requests a
-cycle (73% of the rate with 8 credits, d = 6 and ``LANES = 16``).
+``miss_credit`` is registered at the pins, so a returned credit can be spent
+again two cycles after its pulse. A request sent directly spends its credit
+in the cycle before ``miss_valid``, so that credit comes round every d + 3
+cycles. A request that waits for a credit spends it at its pick, three
+cycles before ``miss_valid``, so that credit comes round every d + 5 cycles.
+A channel that has once run out of credits stays on this waiting path while
+new lines keep coming, and then sends about ``CREDITS`` / (d + 5) requests a
+cycle (8 / 11, 73% of the rate, with 8 credits, d = 6 and ``LANES = 16``).
+
+The count that keeps the full rate follows from the two loops. When new
+lines come in pairs, one to each channel, each channel gets a line strictly
+every n cycles and never waits if ``CREDITS`` is at least (d + 3) / n,
+rounded up (n = 1 with ``LANES = 16`` and two new lines in every micro-op).
+A lone new line takes the parity with more free IDs (Requests that meet on
+one resource), so lone lines do not alternate strictly between the channels:
+a channel gets two or three lines running, runs out of credits once and
+stays on the waiting path. A channel that gets a lone line every n cycles on
+average therefore needs ``CREDITS`` of (d + 5) / n, rounded up, to be sure
+of the full rate (n = 2 with ``LANES = 8`` and one new line in every beat).
+The reset value of 8 covers d = 5 with a line every cycle and d = 11 with a
+lone line every second cycle; the largest value, 16, covers d = 13 and
+d = 27.
 
 Each filter bank does one insert or retire (a read and a write) every two
 cycles. An insert channel takes at most one insert every three cycles, and a

@@ -7,6 +7,7 @@ include tools/equiv.mk
 include tools/dft.mk
 include tools/sram_clock.mk
 include tb/reset_outputs.mk
+include tools/overflow.mk
 include model/model.mk
 
 # the stepping that the sign-off targets build and judge
@@ -29,7 +30,8 @@ ci: function flow-checks
 flow-checks: early check-floorplan check-floorplan-fault routed route-check route-check-fault measures measures-fault \
              handoff-sdc handoff-sdc-fault \
              equivalence equivalence-fault scan-flush scan-flush-fault xcheck xcheck-fault \
-             sram-clock sram-clock-4state sram-clock-fault reset-outputs reset-outputs-fault
+             sram-clock sram-clock-4state sram-clock-fault reset-outputs reset-outputs-fault \
+             overflow overflow-4state overflow-fault
 
 # Sign-off's placement, macro, grid, routing and slack checks on the routed layout. Negative
 # slack, an unrouted net, an illegal macro or an unconnected supply fails it, unless

@@ -134,3 +134,51 @@ extra cycles. The argument above is unchanged, since it is about what the
 extra writes store, and every one of them repeats the last write to the same
 row and lanes.
 
+
+Overflow insert count widened
+-----------------------------
+
+A one-line fault outside the sign-off command's draws passed every test
+that CI ran at commit ce1b829. It declares the filter bank's
+``overflow_insert_count`` (``rtl/vrp_filter.v``, the write cycle of a bank)
+six bits wide instead of five, still loaded from the five-bit overflow
+count of the set. The pending test and the counts that the bank writes do
+not change. The full test ``overflow_insert_count + 1 ==
+overflow_retire_count`` no longer wraps, so it differs only with an insert
+count of 31 and a retire count of 0. The overflow then takes a 32nd
+unretired insert, its insert count wraps to the retire count, and the set's
+overflow reads as not pending with 32 scatters on it. A younger gather to
+one of those lines is not held.
+
+The locked testbench reaches the 31-insert limit only on a way (R2-4 and
+its run in every bank), and its directed cases that use an overflow put
+at most 12 unretired inserts on it. The new testbench ``tb/vrp_overflow_tb.sv`` (``make
+overflow``, in CI) does this in one set of each bank (sets 0, 21, 42 and
+63). One scatter takes the set's four ways, and 31 one-line scatters to
+three other lines of the set bring its overflow from reset to 31 inserts
+and no retire. A gather to an overflow line follows, then a scatter to a
+fourth line and a gather to that line. Retires are held back. The run
+requires that the fourth line's insert (the overflow's 32nd) is not taken
+while the overflow holds 31, nor after the four way lines have retired, and
+that it is taken once one overflow retire is taken. The gathers must not
+complete before their scatters retire, and in every cycle no gather line
+may be requested while a scatter older than every gather that waits on it
+has not retired it (Interface, Micro-ops, inserts and retires, rules 3 and
+4). The run reads the overflow counts once, three cycles after the 31st
+insert is taken, to confirm that the case reached 31 inserts and no
+retire.
+
+``make overflow`` and ``make overflow-4state`` on 2026-12-24 passed in
+2,503 and 2,515 cycles (152 requests, 144 inserts and 144 retires).
+``make overflow-fault`` applies the fault (``tests/cases/overflow_fault_limit.sed``)
+to a copy of the RTL, and the run fails in every bank::
+
+    CHECK FAIL cycle 360: gather line 000000c00000b00 requested while older scatter 33 has not retired it
+    CHECK FAIL cycle 444: bank 0 set 0: a 32nd unretired insert to the overflow was taken at cycle 353
+    CHECK FAIL cycle 507: bank 0 set 0: the 32nd overflow insert was taken at cycle 353 with the ways retired
+
+The request check does not see which micro-op a request serves, so it
+judges a request only against scatters older than the oldest gather that
+waits on the line. A request made while a gather older than the scatter
+still waits on that line is not judged. The sign-off command's mutant check runs the
+locked testbench only, so its figures do not include this run.
